@@ -60,3 +60,8 @@ max = 14
 [[goal]]
 figure = "macro_area_um2"
 min = 1994000
+
+[[goal]]
+figure = "die_area_um2"
+min = 5690000
+max = 5714000
