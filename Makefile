@@ -15,6 +15,7 @@ SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN) $(1) 2>/dev/null)
 RTL_FILES := $(call design_list,files)
 RTL_INCLUDE := $(call design_list,inc)
+design_list_bench = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN) 2>/dev/null)
 
 SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/mre_top.v
@@ -33,7 +34,7 @@ FLOW_NETLIST ?= $(PNR_OUT)/6_detail_place.v
 FLOW_CI_TARGETS ?= layout-place check-floorplan check-floorplan-selftest
 FLOW_SIGNOFF_TARGETS ?= signoff-inputs layout-final clock-report
 
-.PHONY: all synth equivalence early bench mutants ci signoff FORCE
+.PHONY: all synth equivalence early bench mutants ci signoff rtl-reset-sim rtl-reset-sim-selftest FORCE
 
 all: signoff
 
@@ -84,9 +85,44 @@ mutants: bench
 early: $(FLOW_LAST_STAGE)
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff-early
 
+# FOUR-STATE RTL RUNS
+# The bench on the RTL from unknown registers and from a random start, where the assertions must hold
+# off until the synchronized resets are known. The run after the RTL freeze must fail on a copy of
+# the RTL whose assertions are disabled by the reset alone, as before.
+RTL_SIM_OUT := build/rtl_sim
+RTL_SIM_MODELS := $(KIT)/sky130_fd_sc_hd/verilog/primitives.v $(KIT)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+	$(foreach master,sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8,$(KIT)/sky130_sram_macros/verilog/$(master).v)
+BENCH_FILES := $(call design_list_bench)
+RTL_SIM = $(GATE_SIM) --top mre_tb $(RTL_SIM_MODELS) $(1) $(BENCH_FILES)
+RTL_RESET_RUNS := core_reset:+test=core_reset:+axi_delay_ns=0.8 axi_reset:+test=axi_reset:+axi_delay_ns=0 \
+	workload:+test=workload
+
+rtl-reset-sim:
+	@mkdir -p $(RTL_SIM_OUT)
+	@for run in $(RTL_RESET_RUNS); do \
+	  name=$${run%%:*}; args=$$(echo $${run#*:} | tr ':' ' '); \
+	  for start in four_state random; do \
+	    case $$start in four_state) options= ;; random) options="--two-state=random:1 --two-state-module mre_top" ;; esac; \
+	    log=$(RTL_SIM_OUT)/$${name}_$$start.log; \
+	    $(call RTL_SIM,$(RTL_FILES)) $$options $$args > $$log 2>&1 \
+	      || { grep -m 10 '^ERROR' $$log; echo "RTL run $$name from $$start failed, see $$log"; exit 1; }; \
+	    ! grep -q '^ERROR' $$log || { grep -m 10 '^ERROR' $$log; exit 1; }; \
+	    grep -q '^BENCH PASS' $$log || { tail -5 $$log; exit 1; }; \
+	    echo "RTL run $$name from $$start: BENCH PASS, no assertion failed"; \
+	  done; \
+	done
+
+rtl-reset-sim-selftest:
+	@mkdir -p $(RTL_SIM_OUT)/selftest
+	@for file in $(RTL_FILES); do sed "s/disable iff (rst !== 1'b0)/disable iff (rst)/" $$file > $(RTL_SIM_OUT)/selftest/$$(basename $$file); done
+	@! cmp -s <(cat $(RTL_FILES)) <(cat $(addprefix $(RTL_SIM_OUT)/selftest/,$(notdir $(RTL_FILES)))) || { echo "the bad case changed nothing"; exit 1; }
+	@if $(call RTL_SIM,$(addprefix $(RTL_SIM_OUT)/selftest/,$(notdir $(RTL_FILES)))) +test=core_reset \
+	  > $(RTL_SIM_OUT)/selftest/run.log 2>&1; then echo "the four-state run passed assertions disabled by the reset alone"; exit 1; fi
+	@echo "four-state RTL selftest: $$(grep -c '^ERROR' $(RTL_SIM_OUT)/selftest/run.log) assertions failed on the old disable condition, as they must"
+
 ci: bench mutants synth $(FLOW_CI_TARGETS) equivalence early
 
-signoff: synth equivalence $(FLOW_SIGNOFF_TARGETS)
+signoff: synth equivalence rtl-reset-sim rtl-reset-sim-selftest $(FLOW_SIGNOFF_TARGETS)
 	$(SIGNOFF) --out build/signoff-full
 
 FORCE:

@@ -499,24 +499,24 @@ module mre_queues #(
   end
 
   // CHECKS
-  beat_order : assert property (@(posedge clk) disable iff (rst)
+  beat_order : assert property (@(posedge clk) disable iff (rst !== 1'b0)
       hb_valid && hb_beat != 2'd2 |=> hb_valid && hb_queue == $past(hb_queue) && hb_beat == $past(hb_beat) + 2'd1)
     else $error("mre_queues: header bus words of a copy are not consecutive");
 
-  admit_room : assert property (@(posedge clk) disable iff (rst) admit_valid |-> |(admit_hit & q_room))
+  admit_room : assert property (@(posedge clk) disable iff (rst !== 1'b0) admit_valid |-> |(admit_hit & q_room))
     else $error("mre_queues: copy admitted to queue %0d without room", admit_queue);
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_check
     // A new word needs a ring slot that no unread or undecided word holds.
-    ring_room : assert property (@(posedge clk) disable iff (rst)
+    ring_room : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         hb_hit[q] |-> 6'(ring_count[q]) + 6'(bus_hit[q]) < 6'(DEPTH))
       else $error("mre_queues: ring of queue %0d overflows", q);
 
-    head_free : assert property (@(posedge clk) disable iff (rst)
+    head_free : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         head_load[q] |-> !head_valid[q][head_fill[q]] || (leaving[q] && head_first[q] == head_fill[q]))
       else $error("mre_queues: head buffer of queue %0d overwritten", q);
 
-    head_held : assert property (@(posedge clk) disable iff (rst)
+    head_held : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         (issue_entry[q] & ~head_valid[q]) == 2'b00)
       else $error("mre_queues: empty head entry of queue %0d issued", q);
   end

@@ -53,7 +53,7 @@ module mre_queues_output (
   assign data = link_entry[63:0];
 
   // The issue logic reserves room one cycle ahead, so a push never meets a full buffer.
-  no_overflow : assert property (@(posedge clk) disable iff (rst) !(push && count == 2'd3))
+  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && count == 2'd3))
     else $error("mre_queues_output: beat pushed into a full buffer");
 
 endmodule

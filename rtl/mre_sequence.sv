@@ -117,7 +117,7 @@ module mre_sequence (
     end
   end
 
-  writeback_between_reads : assert property (@(posedge clk) disable iff (rst)
+  writeback_between_reads : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(writeback_pending && member_read));
 
   // TABLE ACCESS
