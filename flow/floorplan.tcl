@@ -40,10 +40,16 @@ set site_width [microns [$tap getWidth]]
 set row_height [microns [$tap getHeight]]
 set core_width [expr {ceil(sqrt($core_area * $aspect_width / $aspect_height) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($die_margin / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+
+# The die is the outline that the chip sees, so it is the 4:3 rectangle, on whole micrometres of
+# height, that leaves at least the die margin around the core. The core sits in its middle, with
+# the margins rounded down to the site width and the row height.
+set die_step [expr {double($aspect_height)}]
+set die_height [expr {max($core_height + 2 * $die_margin, ($core_width + 2 * $die_margin) * $aspect_height / $aspect_width)}]
+set die_height [expr {ceil($die_height / $die_step - 1e-9) * $die_step}]
+set die_width [expr {$die_height * $aspect_width / $aspect_height}]
+set margin_x [expr {floor(($die_width - $core_width) / 2.0 / $site_width + 1e-9) * $site_width}]
+set margin_y [expr {floor(($die_height - $core_height) / 2.0 / $row_height + 1e-9) * $row_height}]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -53,7 +59,8 @@ source $platform_dir/make_tracks.tcl
 set core [$block getCoreArea]
 lappend report [format "cells %.0f um2, %d flops, scan %.0f um2 (%.3f um2 each), macros %.0f um2" \
     $cell_area $flop_count $scan_area $scan_step $macro_area]
-lappend report [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+lappend report [format "core %.2f x %.2f um at %.2f %.2f, die %.2f x %.2f um" $core_width $core_height \
+    $margin_x $margin_y $die_width $die_height]
 
 # MACROS
 # Positions are snapped away from the edge or macro that they keep a distance to: left edges to

@@ -31,7 +31,8 @@ set core_utilization 0.45
 set utilization_tolerance 0.005
 set core_aspect {4 3}                    ;# width to height
 # The die margin holds only the pins' access wires and the met5 strap ends, since the grid has no
-# ring: 10 um gives some 20 met2 and 14 met3 tracks before the first row.
+# ring. At least 10 um gives some 20 met2 and 14 met3 tracks before the first row, and the die then
+# grows to a 4:3 rectangle.
 set die_margin 10.0
 set tap_distance 14.0
 

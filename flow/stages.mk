@@ -266,6 +266,16 @@ check-floorplan-selftest: $(PNR_OUT)/6_detail_place.odb
 	@grep '^FAIL channel' $(PNR_OUT)/selftest/check.log || { tail -20 $(PNR_OUT)/selftest/check.log; \
 	  echo "floorplan check did not name the narrowed channel"; exit 1; }
 	@echo "floorplan check selftest: the check failed on the moved macro, as it must"
+	@awk '/^DIEAREA/ { $$0 = "DIEAREA ( 0 0 ) ( 2750800 2069920 ) ;" } { print }' \
+	  $(PNR_OUT)/6_detail_place.def > $(PNR_OUT)/selftest/old_die.def
+	@! cmp -s $(PNR_OUT)/6_detail_place.def $(PNR_OUT)/selftest/old_die.def || { echo "the bad case changed nothing"; exit 1; }
+	@PNR_CHECK_DEF=$(PNR_OUT)/selftest/old_die.def $(pnr_environment) $(OPENROAD) -no_init -exit \
+	  scripts/check_floorplan.tcl > $(PNR_OUT)/selftest/old_die.log 2>&1 || true
+	@if grep -q '^FLOORPLAN CHECK PASS$$' $(PNR_OUT)/selftest/old_die.log; then \
+	  echo "floorplan check passed the die of 2750.80 x 2069.92 um"; exit 1; fi
+	@grep '^FAIL outline *die' $(PNR_OUT)/selftest/old_die.log || { tail -20 $(PNR_OUT)/selftest/old_die.log; \
+	  echo "floorplan check did not name the die's ratio"; exit 1; }
+	@echo "floorplan check selftest: the check failed on the die of the first layout, as it must"
 
 pnr-force:
 

@@ -21,6 +21,7 @@ set pin_rules [list \
     s_axi_*    south 0 $axi_pin_limit]
 
 set out_dir $::env(PNR_OUT)
+set signoff_config [expr {[info exists ::env(PNR_CHECK_SIGNOFF)] ? $::env(PNR_CHECK_SIGNOFF) : "signoff/mre_top.toml"}]
 if {[info exists ::env(PNR_CHECK_DEF)]} {
     set placed_def $::env(PNR_CHECK_DEF)
 } else {
@@ -115,6 +116,12 @@ result [expr {$counted && abs($utilization - $target_utilization) <= $utilizatio
 set aspect [expr {double([$core dx]) / [$core dy]}]
 result [expr {abs($aspect - $target_aspect) < 0.01}] outline \
     [format "core %.2f x %.2f um, width over height %.4f" [microns [$core dx]] [microns [$core dy]] $aspect]
+
+# The die is the outline in the chip's floorplan, so it holds the ratio exactly, to a database unit.
+set die_aspect [expr {double([$die dx]) / [$die dy]}]
+set die_error [expr {abs([$die dx] - $target_aspect * [$die dy])}]
+result [expr {$die_error <= 1.0}] outline \
+    [format "die %.2f x %.2f um, width over height %.4f" [microns [$die dx]] [microns [$die dy]] $die_aspect]
 
 # MACRO ORIENTATION
 set expected 0
@@ -505,6 +512,33 @@ foreach inst [$block getInsts] {
 }
 result [expr {$port_loads <= $scan_enable_fanout && !$stray && !$inverted && $leaves}] "scan enable" \
     "$leaves enable pins, port drives $port_loads, $stray not reached through buffers, $inverted inverted"
+
+# FEED POINTS
+# The sign-off configuration's supply sources are the met5 strap ends that the grid stage found.
+proc feed_points {file_name} {
+    set points {}
+    set net ""
+    foreach line [split [read [open $file_name]] \n] {
+        if {[regexp {^sources\.(\w+)} $line -> name]} {
+            set net $name
+        } elseif {[regexp {^\S} $line]} {
+            set net ""
+        }
+        if {$net eq ""} continue
+        foreach point [regexp -all -inline {\[\s*"met5",\s*[-0-9.]+,\s*[-0-9.]+\s*\]} $line] {
+            dict lappend points $net [regsub -all {\s} $point {}]
+        }
+    }
+    return $points
+}
+set grid_points [feed_points $out_dir/supply_sources.toml]
+set signoff_points [feed_points $signoff_config]
+foreach net [list $power_net $ground_net] {
+    set found [expr {[dict exists $grid_points $net] ? [dict get $grid_points $net] : {}}]
+    set listed [expr {[dict exists $signoff_points $net] ? [dict get $signoff_points $net] : {}}]
+    set same [expr {[llength $found] && [lsort $found] eq [lsort $listed]}]
+    result $same "feed points" "$net: [llength $found] strap ends, [llength $listed] sources in $signoff_config"
+}
 
 if {$failures} {
     puts "FLOORPLAN CHECK FAIL ($failures)"

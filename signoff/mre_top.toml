@@ -85,6 +85,7 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 workload = "test=workload"
 
 # Feed points at the met5 strap ends on the west and east edges, where the parent grid joins.
+# FEED POINTS BEGIN (written by scripts/feed_points.py from the power grid stage)
 sources.VPWR = [
     ["met5", 0.800, 38.080], ["met5", 0.800, 65.280], ["met5", 0.800, 92.480], ["met5", 0.800, 119.680],
     ["met5", 0.800, 146.880], ["met5", 0.800, 174.080], ["met5", 0.800, 201.280], ["met5", 0.800, 228.480],
@@ -104,26 +105,26 @@ sources.VPWR = [
     ["met5", 0.800, 1670.080], ["met5", 0.800, 1697.280], ["met5", 0.800, 1724.480], ["met5", 0.800, 1751.680],
     ["met5", 0.800, 1778.880], ["met5", 0.800, 1806.080], ["met5", 0.800, 1833.280], ["met5", 0.800, 1860.480],
     ["met5", 0.800, 1887.680], ["met5", 0.800, 1914.880], ["met5", 0.800, 1942.080], ["met5", 0.800, 1969.280],
-    ["met5", 0.800, 1996.480], ["met5", 0.800, 2023.680], ["met5", 0.800, 2050.880], ["met5", 2750.000, 38.080],
-    ["met5", 2750.000, 65.280], ["met5", 2750.000, 92.480], ["met5", 2750.000, 119.680], ["met5", 2750.000, 146.880],
-    ["met5", 2750.000, 174.080], ["met5", 2750.000, 201.280], ["met5", 2750.000, 228.480], ["met5", 2750.000, 255.680],
-    ["met5", 2750.000, 282.880], ["met5", 2750.000, 310.080], ["met5", 2750.000, 337.280], ["met5", 2750.000, 364.480],
-    ["met5", 2750.000, 391.680], ["met5", 2750.000, 418.880], ["met5", 2750.000, 446.080], ["met5", 2750.000, 473.280],
-    ["met5", 2750.000, 500.480], ["met5", 2750.000, 527.680], ["met5", 2750.000, 554.880], ["met5", 2750.000, 582.080],
-    ["met5", 2750.000, 609.280], ["met5", 2750.000, 636.480], ["met5", 2750.000, 663.680], ["met5", 2750.000, 690.880],
-    ["met5", 2750.000, 718.080], ["met5", 2750.000, 745.280], ["met5", 2750.000, 772.480], ["met5", 2750.000, 799.680],
-    ["met5", 2750.000, 826.880], ["met5", 2750.000, 854.080], ["met5", 2750.000, 881.280], ["met5", 2750.000, 908.480],
-    ["met5", 2750.000, 935.680], ["met5", 2750.000, 962.880], ["met5", 2750.000, 990.080], ["met5", 2750.000, 1017.280],
-    ["met5", 2750.000, 1044.480], ["met5", 2750.000, 1071.680], ["met5", 2750.000, 1098.880], ["met5", 2750.000, 1126.080],
-    ["met5", 2750.000, 1153.280], ["met5", 2750.000, 1180.480], ["met5", 2750.000, 1207.680], ["met5", 2750.000, 1234.880],
-    ["met5", 2750.000, 1262.080], ["met5", 2750.000, 1289.280], ["met5", 2750.000, 1316.480], ["met5", 2750.000, 1343.680],
-    ["met5", 2750.000, 1370.880], ["met5", 2750.000, 1398.080], ["met5", 2750.000, 1425.280], ["met5", 2750.000, 1452.480],
-    ["met5", 2750.000, 1479.680], ["met5", 2750.000, 1506.880], ["met5", 2750.000, 1534.080], ["met5", 2750.000, 1561.280],
-    ["met5", 2750.000, 1588.480], ["met5", 2750.000, 1615.680], ["met5", 2750.000, 1642.880], ["met5", 2750.000, 1670.080],
-    ["met5", 2750.000, 1697.280], ["met5", 2750.000, 1724.480], ["met5", 2750.000, 1751.680], ["met5", 2750.000, 1778.880],
-    ["met5", 2750.000, 1806.080], ["met5", 2750.000, 1833.280], ["met5", 2750.000, 1860.480], ["met5", 2750.000, 1887.680],
-    ["met5", 2750.000, 1914.880], ["met5", 2750.000, 1942.080], ["met5", 2750.000, 1969.280], ["met5", 2750.000, 1996.480],
-    ["met5", 2750.000, 2023.680], ["met5", 2750.000, 2050.880],
+    ["met5", 0.800, 1996.480], ["met5", 0.800, 2023.680], ["met5", 0.800, 2050.880], ["met5", 2759.200, 38.080],
+    ["met5", 2759.200, 65.280], ["met5", 2759.200, 92.480], ["met5", 2759.200, 119.680], ["met5", 2759.200, 146.880],
+    ["met5", 2759.200, 174.080], ["met5", 2759.200, 201.280], ["met5", 2759.200, 228.480], ["met5", 2759.200, 255.680],
+    ["met5", 2759.200, 282.880], ["met5", 2759.200, 310.080], ["met5", 2759.200, 337.280], ["met5", 2759.200, 364.480],
+    ["met5", 2759.200, 391.680], ["met5", 2759.200, 418.880], ["met5", 2759.200, 446.080], ["met5", 2759.200, 473.280],
+    ["met5", 2759.200, 500.480], ["met5", 2759.200, 527.680], ["met5", 2759.200, 554.880], ["met5", 2759.200, 582.080],
+    ["met5", 2759.200, 609.280], ["met5", 2759.200, 636.480], ["met5", 2759.200, 663.680], ["met5", 2759.200, 690.880],
+    ["met5", 2759.200, 718.080], ["met5", 2759.200, 745.280], ["met5", 2759.200, 772.480], ["met5", 2759.200, 799.680],
+    ["met5", 2759.200, 826.880], ["met5", 2759.200, 854.080], ["met5", 2759.200, 881.280], ["met5", 2759.200, 908.480],
+    ["met5", 2759.200, 935.680], ["met5", 2759.200, 962.880], ["met5", 2759.200, 990.080], ["met5", 2759.200, 1017.280],
+    ["met5", 2759.200, 1044.480], ["met5", 2759.200, 1071.680], ["met5", 2759.200, 1098.880], ["met5", 2759.200, 1126.080],
+    ["met5", 2759.200, 1153.280], ["met5", 2759.200, 1180.480], ["met5", 2759.200, 1207.680], ["met5", 2759.200, 1234.880],
+    ["met5", 2759.200, 1262.080], ["met5", 2759.200, 1289.280], ["met5", 2759.200, 1316.480], ["met5", 2759.200, 1343.680],
+    ["met5", 2759.200, 1370.880], ["met5", 2759.200, 1398.080], ["met5", 2759.200, 1425.280], ["met5", 2759.200, 1452.480],
+    ["met5", 2759.200, 1479.680], ["met5", 2759.200, 1506.880], ["met5", 2759.200, 1534.080], ["met5", 2759.200, 1561.280],
+    ["met5", 2759.200, 1588.480], ["met5", 2759.200, 1615.680], ["met5", 2759.200, 1642.880], ["met5", 2759.200, 1670.080],
+    ["met5", 2759.200, 1697.280], ["met5", 2759.200, 1724.480], ["met5", 2759.200, 1751.680], ["met5", 2759.200, 1778.880],
+    ["met5", 2759.200, 1806.080], ["met5", 2759.200, 1833.280], ["met5", 2759.200, 1860.480], ["met5", 2759.200, 1887.680],
+    ["met5", 2759.200, 1914.880], ["met5", 2759.200, 1942.080], ["met5", 2759.200, 1969.280], ["met5", 2759.200, 1996.480],
+    ["met5", 2759.200, 2023.680], ["met5", 2759.200, 2050.880],
 ]
 sources.VGND = [
     ["met5", 0.800, 24.480], ["met5", 0.800, 51.680], ["met5", 0.800, 78.880], ["met5", 0.800, 106.080],
@@ -144,24 +145,25 @@ sources.VGND = [
     ["met5", 0.800, 1656.480], ["met5", 0.800, 1683.680], ["met5", 0.800, 1710.880], ["met5", 0.800, 1738.080],
     ["met5", 0.800, 1765.280], ["met5", 0.800, 1792.480], ["met5", 0.800, 1819.680], ["met5", 0.800, 1846.880],
     ["met5", 0.800, 1874.080], ["met5", 0.800, 1901.280], ["met5", 0.800, 1928.480], ["met5", 0.800, 1955.680],
-    ["met5", 0.800, 1982.880], ["met5", 0.800, 2010.080], ["met5", 0.800, 2037.280], ["met5", 2750.000, 24.480],
-    ["met5", 2750.000, 51.680], ["met5", 2750.000, 78.880], ["met5", 2750.000, 106.080], ["met5", 2750.000, 133.280],
-    ["met5", 2750.000, 160.480], ["met5", 2750.000, 187.680], ["met5", 2750.000, 214.880], ["met5", 2750.000, 242.080],
-    ["met5", 2750.000, 269.280], ["met5", 2750.000, 296.480], ["met5", 2750.000, 323.680], ["met5", 2750.000, 350.880],
-    ["met5", 2750.000, 378.080], ["met5", 2750.000, 405.280], ["met5", 2750.000, 432.480], ["met5", 2750.000, 459.680],
-    ["met5", 2750.000, 486.880], ["met5", 2750.000, 514.080], ["met5", 2750.000, 541.280], ["met5", 2750.000, 568.480],
-    ["met5", 2750.000, 595.680], ["met5", 2750.000, 622.880], ["met5", 2750.000, 650.080], ["met5", 2750.000, 677.280],
-    ["met5", 2750.000, 704.480], ["met5", 2750.000, 731.680], ["met5", 2750.000, 758.880], ["met5", 2750.000, 786.080],
-    ["met5", 2750.000, 813.280], ["met5", 2750.000, 840.480], ["met5", 2750.000, 867.680], ["met5", 2750.000, 894.880],
-    ["met5", 2750.000, 922.080], ["met5", 2750.000, 949.280], ["met5", 2750.000, 976.480], ["met5", 2750.000, 1003.680],
-    ["met5", 2750.000, 1030.880], ["met5", 2750.000, 1058.080], ["met5", 2750.000, 1085.280], ["met5", 2750.000, 1112.480],
-    ["met5", 2750.000, 1139.680], ["met5", 2750.000, 1166.880], ["met5", 2750.000, 1194.080], ["met5", 2750.000, 1221.280],
-    ["met5", 2750.000, 1248.480], ["met5", 2750.000, 1275.680], ["met5", 2750.000, 1302.880], ["met5", 2750.000, 1330.080],
-    ["met5", 2750.000, 1357.280], ["met5", 2750.000, 1384.480], ["met5", 2750.000, 1411.680], ["met5", 2750.000, 1438.880],
-    ["met5", 2750.000, 1466.080], ["met5", 2750.000, 1493.280], ["met5", 2750.000, 1520.480], ["met5", 2750.000, 1547.680],
-    ["met5", 2750.000, 1574.880], ["met5", 2750.000, 1602.080], ["met5", 2750.000, 1629.280], ["met5", 2750.000, 1656.480],
-    ["met5", 2750.000, 1683.680], ["met5", 2750.000, 1710.880], ["met5", 2750.000, 1738.080], ["met5", 2750.000, 1765.280],
-    ["met5", 2750.000, 1792.480], ["met5", 2750.000, 1819.680], ["met5", 2750.000, 1846.880], ["met5", 2750.000, 1874.080],
-    ["met5", 2750.000, 1901.280], ["met5", 2750.000, 1928.480], ["met5", 2750.000, 1955.680], ["met5", 2750.000, 1982.880],
-    ["met5", 2750.000, 2010.080], ["met5", 2750.000, 2037.280],
+    ["met5", 0.800, 1982.880], ["met5", 0.800, 2010.080], ["met5", 0.800, 2037.280], ["met5", 2759.200, 24.480],
+    ["met5", 2759.200, 51.680], ["met5", 2759.200, 78.880], ["met5", 2759.200, 106.080], ["met5", 2759.200, 133.280],
+    ["met5", 2759.200, 160.480], ["met5", 2759.200, 187.680], ["met5", 2759.200, 214.880], ["met5", 2759.200, 242.080],
+    ["met5", 2759.200, 269.280], ["met5", 2759.200, 296.480], ["met5", 2759.200, 323.680], ["met5", 2759.200, 350.880],
+    ["met5", 2759.200, 378.080], ["met5", 2759.200, 405.280], ["met5", 2759.200, 432.480], ["met5", 2759.200, 459.680],
+    ["met5", 2759.200, 486.880], ["met5", 2759.200, 514.080], ["met5", 2759.200, 541.280], ["met5", 2759.200, 568.480],
+    ["met5", 2759.200, 595.680], ["met5", 2759.200, 622.880], ["met5", 2759.200, 650.080], ["met5", 2759.200, 677.280],
+    ["met5", 2759.200, 704.480], ["met5", 2759.200, 731.680], ["met5", 2759.200, 758.880], ["met5", 2759.200, 786.080],
+    ["met5", 2759.200, 813.280], ["met5", 2759.200, 840.480], ["met5", 2759.200, 867.680], ["met5", 2759.200, 894.880],
+    ["met5", 2759.200, 922.080], ["met5", 2759.200, 949.280], ["met5", 2759.200, 976.480], ["met5", 2759.200, 1003.680],
+    ["met5", 2759.200, 1030.880], ["met5", 2759.200, 1058.080], ["met5", 2759.200, 1085.280], ["met5", 2759.200, 1112.480],
+    ["met5", 2759.200, 1139.680], ["met5", 2759.200, 1166.880], ["met5", 2759.200, 1194.080], ["met5", 2759.200, 1221.280],
+    ["met5", 2759.200, 1248.480], ["met5", 2759.200, 1275.680], ["met5", 2759.200, 1302.880], ["met5", 2759.200, 1330.080],
+    ["met5", 2759.200, 1357.280], ["met5", 2759.200, 1384.480], ["met5", 2759.200, 1411.680], ["met5", 2759.200, 1438.880],
+    ["met5", 2759.200, 1466.080], ["met5", 2759.200, 1493.280], ["met5", 2759.200, 1520.480], ["met5", 2759.200, 1547.680],
+    ["met5", 2759.200, 1574.880], ["met5", 2759.200, 1602.080], ["met5", 2759.200, 1629.280], ["met5", 2759.200, 1656.480],
+    ["met5", 2759.200, 1683.680], ["met5", 2759.200, 1710.880], ["met5", 2759.200, 1738.080], ["met5", 2759.200, 1765.280],
+    ["met5", 2759.200, 1792.480], ["met5", 2759.200, 1819.680], ["met5", 2759.200, 1846.880], ["met5", 2759.200, 1874.080],
+    ["met5", 2759.200, 1901.280], ["met5", 2759.200, 1928.480], ["met5", 2759.200, 1955.680], ["met5", 2759.200, 1982.880],
+    ["met5", 2759.200, 2010.080], ["met5", 2759.200, 2037.280],
 ]
+# FEED POINTS END
