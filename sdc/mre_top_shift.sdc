@@ -19,8 +19,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Shift mode holds the scan enable high, so every flop loads its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
 # Shift mode passes the reset pins around their synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -61,6 +59,13 @@ set_output_delay {*}$core_clock -max $tester_delay $core_scan_out
 set_output_delay {*}$core_clock -min 0.0 $core_scan_out
 set_output_delay {*}$axi_clock -max $tester_delay [get_ports {scan_out[7]}]
 set_output_delay {*}$axi_clock -min 0.0 [get_ports {scan_out[7]}]
+
+# The tester drives the scan enable like any other scan input, so its fall ahead of the capture
+# edge is timed through the enable tree to every scan flop and clock gate, on both clocks.
+set_input_delay {*}$core_clock -max $tester_delay [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
+set_input_delay {*}$axi_clock -max $tester_delay [get_ports scan_en] -add_delay
+set_input_delay {*}$axi_clock -min 0.0 [get_ports scan_en] -add_delay
 
 # FUNCTIONAL PORTS
 # Their flops shift too, so the ports keep the tester's budget.
