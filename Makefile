@@ -25,6 +25,9 @@ RAM_LIBS := $(RAM_LIB_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
 
 -include flow/stages.mk
 -include model/model.mk
+-include eco/kit.mk
+-include eco/report.mk
+-include eco/eco.mk
 
 # FLOW HAND-OVER
 # flow/stages.mk may set these first.
