@@ -68,24 +68,25 @@ proc remove_delay {inst_name} {
     estimate_parasitics -placement
 }
 
-# Delay cells go in while they bring the pins' mean nearer the target, the coarse cell first and
-# the fine one where the coarse cell overshoots.
+# Delay cells go in while they bring the pins' mean nearer the target. Each step takes whichever
+# of the coarse and the fine cell lands nearer, since a coarse cell that overshoots can still beat
+# the gap it closes and left one pin 0.31 ns late.
 proc even_out {driven_pins pins target location prefix} {
     set added 0
     set gap [expr {$target - [mean_arrival $pins]}]
     while {$gap > $::clock_tap_tolerance && $added < 20} {
-        set kept 0
+        set best {}
         foreach master [list $::clock_delay_cell $::clock_fine_delay_cell] {
             set inst [add_delay $driven_pins ${prefix}_$added [lmap value $location { microns $value }] $master]
             set new_gap [expr {$target - [mean_arrival $pins]}]
-            if {abs($new_gap) < abs($gap)} {
-                set kept 1
-                break
-            }
             remove_delay [get_full_name $inst]
+            if {abs($new_gap) < abs($gap) && ($best eq "" || abs($new_gap) < abs([lindex $best 0]))} {
+                set best [list $new_gap $master]
+            }
         }
-        if {!$kept} break
-        set gap $new_gap
+        if {$best eq ""} break
+        add_delay $driven_pins ${prefix}_$added [lmap value $location { microns $value }] [lindex $best 1]
+        set gap [expr {$target - [mean_arrival $pins]}]
         incr added
     }
     return $added
@@ -399,6 +400,7 @@ set clock_half_window [half_window $clock_root]
 set root [$block findInst [lindex [split [lindex $root_loads 0] /] 0]]
 set location [lmap value [center $root] { microns $value }]
 set added 0
+set axi_chain {}
 while {$added < 30} {
     set worst [worst_error]
     set best {}
@@ -413,10 +415,40 @@ while {$added < 30} {
         }
     }
     if {$best eq ""} break
-    add_delay [lindex $root_loads 0] axi_clock_delay_$added $location [lindex $best 1]
+    lappend axi_chain [get_full_name [add_delay [lindex $root_loads 0] axi_clock_delay_$added $location [lindex $best 1]]]
     incr added
 }
+# The greedy chain can end a few picoseconds outside the window at one corner, because the two
+# trees scale differently from ss to ff. Swapping single cells for others of another ss to ff
+# ratio then moves one corner more than the other.
+set swaps 0
+set improved 1
+while {$improved && $swaps < 20} {
+    set improved 0
+    foreach name $axi_chain {
+        set original [[[$block findInst $name] getMaster] getName]
+        set best [list [worst_error] $original]
+        foreach master $axi_delay_cells {
+            if {$master eq $original} continue
+            replace_cell $name $master
+            estimate_parasitics -placement
+            set error [worst_error]
+            set slew [get_property [get_pins [lindex $root_loads 0]] slew_max]
+            if {$slew <= $root_input_slew && $error < [lindex $best 0] - 0.001} {
+                set best [list $error $master]
+            }
+        }
+        replace_cell $name [lindex $best 1]
+        estimate_parasitics -placement
+        if {[lindex $best 1] ne $original} {
+            set improved 1
+            incr swaps
+        }
+    }
+}
+
 lassign [axi_errors] slow_error fast_error
+lappend report "axi_clk chain [lmap name $axi_chain { regsub {sky130_fd_sc_hd__} [[[$block findInst $name] getMaster] getName] {} }], $swaps swaps"
 lappend report [format "axi_clk mean %.3f ns before, %.3f ns after %d buffers, clk mean %.3f ns; against clk %+.3f ns at ss, %+.3f ns at ff" \
     $before [mean_arrival $axi_registers] $added $clock_mean $slow_error $fast_error]
 

@@ -122,11 +122,13 @@ set clock_tree_cells {sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_8 sky130_fd_sc
 set clock_buffer_distance 400
 set clock_delay_cell sky130_fd_sc_hd__clkdlybuf4s50_2
 set clock_fine_delay_cell sky130_fd_sc_hd__clkbuf_2
-set axi_delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
+# From 2.54 to 2.86 in their ss to ff delay ratio, against about 2.7 for the clk tree.
+set axi_delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
 # Extracted less estimated difference of the axi_clk and clk means at ss and ff, read off the
 # previous run of the same tree; the flow repeats, so this balances on extracted figures. The
 # estimates use the slow corner's rules at both corners.
-set axi_estimate_bias {0.047 0.034}
+set axi_estimate_bias {0.047 0.004}
 set root_input_slew 0.4                  ;# ns at ss, at the axi_clk root's input
 set clock_tap_tolerance 0.08             ;# mean arrivals are evened out to this
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
