@@ -8,7 +8,7 @@ ECO_REPORT = $(PYTHON3) eco/eco_report.py --banned $(ECO_BANNED_LIST)
 
 .PHONY: eco-report eco-report-selftest
 
-# The ECO DEF is taken as it stands, whatever stage wrote it.
+# The DEFs and the banned list are taken as they stand, whatever stage wrote them.
 eco-report:
 	@mkdir -p $(ECO_REPORT_DIR)
 	@$(ECO_REPORT) --report $(ECO_REPORT_DIR)/eco_report.rpt $(ECO_FINAL_DEF) $(ECO_FROZEN_DEF)
