@@ -9,7 +9,7 @@ KIT_UPDATE_INPUTS := eco/kit_update.py flow/settings.tcl \
 KIT_VIEW_FILES := $(addprefix $(KIT_VIEWS)/,sky130_fd_sc_hd.tlef layer_rc.tcl $(KIT_RULE_FILES) dont_use.txt)
 KIT_SOURCES := --pdk $(PDK_ROOT) --flow $(FLOW_HOME) --settings flow/settings.tcl
 
-.PHONY: eco-kit
+.PHONY: eco-kit eco-kit-check eco-kit-selftest
 
 # The views follow a checksum of their inputs, so a touched file alone starts no run.
 $(KIT_VIEWS)/inputs.sha256: FORCE
@@ -21,3 +21,9 @@ $(KIT_VIEW_FILES) &: $(KIT_VIEWS)/inputs.sha256
 	python3 eco/kit_update.py $(KIT_SOURCES) --out $(KIT_VIEWS)
 
 eco-kit: $(KIT_VIEW_FILES)
+
+eco-kit-check: eco-kit
+	python3 eco/check_kit.py $(KIT_SOURCES) --views $(KIT_VIEWS)
+
+eco-kit-selftest: eco-kit
+	python3 eco/check_kit.py $(KIT_SOURCES) --views $(KIT_VIEWS) --selftest $(KIT_VIEWS)/selftest
