@@ -107,8 +107,46 @@ foreach iterm [$clock_net getITerms] {
 # TREES
 # The builder spends skew on timing unless bounded. Its non-default rules are left off, because
 # they stopped global routing of clock nets (GRT-0183).
+set_max_fanout $clock_tree_fanout [current_design]
 clock_tree_synthesis -max_skew $clock_tree_skew -max_slew $clock_tree_slew -distance_between_buffers $clock_buffer_distance \
     -sink_clustering_size $clock_cluster_size -apply_ndr none -buf_list $clock_tree_cells
+estimate_parasitics -placement
+
+# TREE SLEW
+# The builder left inner nets whose far loads see up to 0.75 ns of slew at ss, and one of them
+# reached sign-off at 0.77 ns against the design's 0.5 ns limit. Their drivers are sized up within
+# their family until the estimate is under clock_net_slew.
+proc load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin]} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+set upsized 0
+set left {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    while {[load_slew $net] > $clock_net_slew} {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_)([0-9]+)$} $master -> family size]} break
+        set larger [lsort -integer [lmap cell $clock_tree_cells {
+            expr {[regexp "^${family}(\[0-9\]+)\$" $cell -> other] && $other > $size ? $other : [continue]} }]]
+        if {![llength $larger]} {
+            lappend left [$net getName]
+            break
+        }
+        replace_cell [$inst getName] $family[lindex $larger 0]
+        incr upsized
+    }
+}
 estimate_parasitics -placement
 
 # Nets of the ungated clk tree that carry the clock upright, with their drivers' output pins
@@ -130,6 +168,7 @@ proc upright_nets {net {upright 1}} {
 }
 
 set report {}
+lappend report "$upsized tree drivers sized up for slew, [llength $left] nets left over [format %.2f $clock_net_slew] ns [lrange $left 0 4]"
 set clock_registers {}
 foreach pin [all_registers -clock clk -clock_pins] {
     if {![get_property [get_property $pin instance] is_macro] && ![string match *sdlclkp* [get_property [get_property $pin instance] ref_name]]} {
@@ -399,28 +438,52 @@ set clock_half_window [half_window $clock_root]
 # The buffers stand beside the root buffer, so that none drives the long wire from the pin.
 set root [$block findInst [lindex [split [lindex $root_loads 0] /] 0]]
 set location [lmap value [center $root] { microns $value }]
+# The window at both corners is narrow, since the 0.4 ns midpoint of the source window does not
+# scale from ss to ff while both trees do. A strong cell drives the root buffer, each delay cell's
+# shift of the two errors is measured alone ahead of it, every mix of up to axi_chain_length cells
+# is scored by the sum of their shifts, and the best mix is built ahead of the driver.
 set added 0
-set axi_chain {}
-while {$added < 30} {
-    set worst [worst_error]
-    set best {}
-    foreach master $axi_delay_cells {
-        set inst [add_delay [lindex $root_loads 0] axi_clock_delay_$added $location $master]
-        set error [worst_error]
-        set slew [get_property [get_pins [lindex $root_loads 0]] slew_max]
-        remove_delay [get_full_name $inst]
-        if {$slew > $root_input_slew} continue
-        if {$error < $worst && ($best eq "" || $error < [lindex $best 0])} {
-            set best [list $error $master]
+set axi_chain [list [get_full_name [add_delay [lindex $root_loads 0] axi_clock_delay_$added $location $axi_root_driver]]]
+incr added
+set driven [lindex $axi_chain 0]/A
+set shifts {}
+lassign [axi_errors] start_slow start_fast
+foreach master $axi_delay_cells {
+    set inst [add_delay $driven axi_clock_delay_trial $location $master]
+    lassign [axi_errors] slow fast
+    remove_delay [get_full_name $inst]
+    dict set shifts $master [list [expr {$slow - $start_slow}] [expr {$fast - $start_fast}]]
+}
+proc best_mix {masters count slow fast} {
+    set best [list [expr {max(abs($slow), abs($fast))}] {}]
+    if {![llength $masters] || $count == 0} {
+        return $best
+    }
+    set master [lindex $masters 0]
+    lassign [dict get $::shifts $master] slow_shift fast_shift
+    for {set used 0} {$used <= $count} {incr used} {
+        lassign [best_mix [lrange $masters 1 end] [expr {$count - $used}] \
+            [expr {$slow + $used * $slow_shift}] [expr {$fast + $used * $fast_shift}]] worst mix
+        set mix [concat [lrepeat $used $master] $mix]
+        if {$worst < [lindex $best 0] - 0.001 || ($worst < [lindex $best 0] + 0.001 && [llength $mix] < [llength [lindex $best 1]])} {
+            set best [list $worst $mix]
         }
     }
-    if {$best eq ""} break
-    lappend axi_chain [get_full_name [add_delay [lindex $root_loads 0] axi_clock_delay_$added $location [lindex $best 1]]]
+    return $best
+}
+lassign [best_mix [dict keys $shifts] [expr {$axi_chain_length - 1}] $start_slow $start_fast] predicted mix
+foreach master $mix {
+    lappend axi_chain [get_full_name [add_delay $driven axi_clock_delay_$added $location $master]]
     incr added
 }
-# The greedy chain can end a few picoseconds outside the window at one corner, because the two
-# trees scale differently from ss to ff. Swapping single cells for others of another ss to ff
-# ratio then moves one corner more than the other.
+lappend report [format "axi_clk mix %s predicted at %.3f ns worst, built at %.3f ns" \
+    [lmap master $mix { regsub {sky130_fd_sc_hd__} $master {} }] $predicted [worst_error]]
+dict for {master shift} $shifts {
+    lappend report [format "  %s alone moves axi_clk %+.3f ns at ss, %+.3f ns at ff" [regsub {sky130_fd_sc_hd__} $master {}] {*}$shift]
+}
+
+# The cells of a chain do not add up exactly, so single cells are then swapped for others while
+# the worse corner improves.
 set swaps 0
 set improved 1
 while {$improved && $swaps < 20} {

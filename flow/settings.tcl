@@ -112,6 +112,8 @@ set fast_corner ff_n40C_1v95
 set clock_tree_skew 0.3
 # Register clock slew at ss; about 0.15 ns at the typical corner, the sign-off limit there.
 set clock_tree_slew 0.22
+set clock_tree_fanout 10                 ;# inner nets of 15 inverters reached 0.77 ns of slew at ss
+set clock_net_slew 0.4                    ;# ns at ss on the estimate, at every tree net's loads
 set clock_cluster_size 30                ;# against the builder's default, 3.4 ns fell to 2.5 ns
 # Inverters alone. Left to itself the builder at times took buffer families for the trunk, whose
 # 0.25 ns stages gave 4.3 ns of insertion at ss; inverters of 0.1 ns gave 2.8 ns on the same placement.
@@ -128,7 +130,9 @@ set axi_delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_
 # Extracted less estimated difference of the axi_clk and clk means at ss and ff, read off the
 # previous run of the same tree; the flow repeats, so this balances on extracted figures. The
 # estimates use the slow corner's rules at both corners.
-set axi_estimate_bias {0.047 0.004}
+set axi_estimate_bias {-0.011 0.105}
+set axi_chain_length 10
+set axi_root_driver sky130_fd_sc_hd__clkbuf_4
 set root_input_slew 0.4                  ;# ns at ss, at the axi_clk root's input
 set clock_tap_tolerance 0.08             ;# mean arrivals are evened out to this
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
