@@ -317,6 +317,8 @@ module mre_tb;
   bit          record_beat0;
   longint      beat0_edges[$];
   int          beat0_queues[$];
+  longint      copy_first_edge;      // edge that took the open copy's descriptor beat
+  longint      copy_spans[$];        // edges from descriptor beat to last beat, while recording
   logic [31:0] probe_address;
   bit          probe_armed;
   bit          probe_hit;
@@ -370,6 +372,7 @@ module mre_tb;
           copy_queue = q;
           copy_beat = 0;
           copy_words[0] = sch_data;
+          copy_first_edge = edge_number;
           if (record_beat0) begin
             beat0_edges.push_back(edge_number);
             beat0_queues.push_back(q);
@@ -390,6 +393,8 @@ module mre_tb;
             held_copies[q]++;
             copies_seen++;
             copies_per_queue[q]++;
+            if (record_beat0)
+              copy_spans.push_back(edge_number - copy_first_edge);
             model.check_copy(q, copy_words[0], copy_words[1], copy_words[2], edge_number);
             flush_model();
           end
@@ -892,6 +897,7 @@ module mre_tb;
   int target_templates[$];
   int target_seqs[$];
   int traffic_groups[$];             // groups whose packets replicate
+  int pair_groups[64];               // members on queue q, then on queue q + half the queues
 
   function automatic logic [19:0] fresh_dsid();
     int dsid;
@@ -1862,6 +1868,9 @@ module mre_tb;
 
     // a full queue holds the pipeline, and later packets wait
     head_of_line();
+
+    // refills of two waiting queues through the refill arbiter
+    refill_pairs();
   endtask
 
   // Queues that wait for credits refill their head buffers through the refill arbiter, from
@@ -1963,6 +1972,105 @@ module mre_tb;
     axi_read(16'h000C, data, 1);
     withhold[q_single] = 0;
     checkpoint("head-of-line blocking");
+  endtask
+
+  // REFILL
+  // Lets exactly one of the credits held back for a queue go to the engine.
+  task automatic return_credit(int queue);
+    int had;
+    int waited;
+    had = engine_credits[queue];
+    withhold[queue] = 0;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      #(period_ns / 4.0);
+      waited++;
+    end while (engine_credits[queue] == had && waited < 20);
+    withhold[queue] = 1;
+    if (engine_credits[queue] != had + 1)
+      fail($sformatf("bench: %0d credits returned to queue %0d, expected one", engine_credits[queue] - had, queue));
+  endtask
+
+  // Written at the end of the credits run, so its earlier traffic keeps the same random draws.
+  task automatic write_pair_groups();
+    int queues[$];
+    int index;
+    for (int q = 0; q < num_queues - num_queues / 2; q++) begin
+      pair_groups[q] = 64 + q;
+      queues = {q, q + num_queues / 2};
+      index = plan_chain(pair_groups[q], queues, 0);
+      repeat (2) begin
+        axi_write(16'h2000 + index * 8, list_plan[index][31:0]);
+        axi_write(16'h2004 + index * 8, list_plan[index][63:32]);
+        axi_write(16'h4000 + list_plan[index][28:20] * 4, seq_plan[list_plan[index][28:20]]);
+        index = list_plan[index][54:46];
+      end
+      axi_write(16'h1000 + pair_groups[q] * 4, group_plan[pair_groups[q]]);
+    end
+    checkpoint("pair groups written");
+  endtask
+
+  // Two queues send their last credited copies while the next packet's copies arrive. Words that
+  // reach a ring after the queue's copy has gone can only be fetched by the refill arbiter, often
+  // for both queues in neighbouring cycles. After a quiet spell every head buffer must hold its next
+  // copy's first two words, so one more credit sends that copy as three back-to-back beats.
+  task automatic refill_pairs();
+    int pair[$];
+    int waited;
+    drain_percent = 100;
+    ready_percent = 100;
+    credit_spacing = 0;
+    write_pair_groups();
+    wait_credits_home();
+    for (int first = 0; first < num_queues - num_queues / 2; first++) begin
+      pair = {first, first + num_queues / 2};
+      foreach (pair[k])
+        withhold[pair[k]] = 1;
+      send(pair_groups[first], engine_credits[pair[0]]);
+      wait_complete("refill");
+      if (engine_credits[pair[0]] != 0 || engine_credits[pair[1]] != 0)
+        fail($sformatf("bench: queues %0d and %0d still hold credits", pair[0], pair[1]));
+
+      // credits at each point around the arrival, to either queue first
+      for (int step = 0; step < 14; step++) begin
+        send(pair_groups[first]);
+        wait_sent();
+        wait_cycles(20);
+        send(pair_groups[first]);
+        wait_cycles(3 + step / 2);
+        return_credit(pair[step % 2]);
+        return_credit(pair[1 - step % 2]);
+        wait_cycles(30);
+
+        foreach (pair[k]) begin
+          copy_spans.delete();
+          beat0_edges.delete();
+          beat0_queues.delete();
+          record_beat0 = 1;
+          return_credit(pair[k]);
+          waited = 0;
+          while (copy_spans.size() == 0 && waited < 100) begin
+            @(posedge clk);
+            waited++;
+          end
+          wait_cycles(4);
+          record_beat0 = 0;
+          if (copy_spans.size() != 1 || beat0_queues[0] != pair[k])
+            fail($sformatf("refill: %0d copies left on one credit for queue %0d", copy_spans.size(), pair[k]));
+          else if (copy_spans[0] != 2)
+            fail($sformatf("refill: a waiting copy of queue %0d spans %0d edges with sch_ready high, expected 2 (credits %0d cycles after the packet, queue %0d first)",
+                           pair[k], copy_spans[0], 3 + step / 2, pair[step % 2]));
+        end
+      end
+
+      foreach (pair[k])
+        withhold[pair[k]] = 0;
+      wait_credits_home();
+      if (first % 8 == 7)
+        checkpoint($sformatf("refills up to pair %0d", first));
+    end
+    checkpoint("refills of every pair");
   endtask
 
   // TABLE WRITES UNDER TRAFFIC
@@ -2514,6 +2622,7 @@ module mre_tb;
     invariant_off = 0;
     copies_seen = 0;
     record_beat0 = 0;
+    copy_first_edge = 0;
     probe_address = 0;
     probe_armed = 0;
     probe_hit = 0;
