@@ -376,7 +376,9 @@ foreach {name pins} $sram_pins {
             set slew [tcl::mathfunc::max {*}[lmap driven [concat [list $buffer_name/A $name/$pin] $::repeater_inputs] {
                 get_property [get_pins $driven] slew_max }]]
             set gap [expr {$target - [mean_arrival $name/$pin]}]
-            set error [expr {($gap > 0 ? $gap * $sram_early_weight : -$gap) + ($slew > $sram_input_slew ? 10.0 : 0.0)}]
+            set pin_slew [get_property [get_pins $name/$pin] slew_max]
+            set error [expr {($gap > 0 ? $gap * $sram_early_weight : -$gap) + ($slew > $sram_input_slew ? 10.0 : 0.0) \
+                + ($pin_slew > $sram_pin_slew ? 10.0 : 0.0)}]
             puts [format "%s/%s from %s, %.0f um, %d repeaters: %.3f ns, worst slew %.3f ns" $name $pin [$net getName] \
                 [dict get $candidates $net] [llength $::repeater_inputs] [mean_arrival $name/$pin] $slew]
             if {$best eq "" || $error < [lindex $best 0]} {

@@ -140,6 +140,8 @@ set sram_feed_reach 100.0                ;# um from the feeding net's driver to 
 set sram_clock_tries 16
 set sram_clock_levels 5                  ;# tree levels above a capture leaf that may feed the pin
 set sram_input_slew 0.4                  ;# ns at ss, worst of the feed's inputs and the pin
+# At the pin itself, since sign-off holds clock pins to 0.15 ns at tt and 0.4 here left 0.147 ns there.
+set sram_pin_slew 0.2
 set sram_early_weight 0.2                ;# an early pin against a late one, per ns
 
 # TIMING REPAIR
