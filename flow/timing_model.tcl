@@ -7,7 +7,8 @@ read_liberty [dict get $corner_libs $corner]
 foreach master $sram_masters {
     read_liberty [file join $macro_dir $master.lib]
 }
-read_db $out_dir/11_final.odb
+set final_stage [expr {[info exists ::env(PNR_FINAL_STAGE)] ? $::env(PNR_FINAL_STAGE) : "11_final"}]
+read_db $out_dir/$final_stage.odb
 set ::clock_tree_built 1
 read_constraints
 read_spef $out_dir/mre_top_$corner.spef

@@ -1,0 +1,143 @@
+source flow/common.tcl
+source eco/settings.tcl
+
+# FROZEN LAYOUT UNDER THE UPDATED TECHNOLOGY
+read_corner_libraries
+read_lef $tech_lef
+read_lef $cell_lef
+foreach master $sram_masters {
+    read_lef [file join $macro_dir $master.lef]
+}
+read_def $frozen_dir/$frozen_stage.def
+set_dont_use $dont_use
+set ::clock_tree_built 1
+read_constraints
+source eco/settings.tcl
+set_calibre_rc
+set block [block]
+set db [ord::get_db]
+set report {}
+
+# The DEF carries no global connection rules, which new cells and fill need.
+add_global_connection -net $power_net -pin_pattern {^VPWR$} -power
+add_global_connection -net $power_net -pin_pattern {^VPB$}
+add_global_connection -net $power_net -pin_pattern {^vccd1$}
+add_global_connection -net $ground_net -pin_pattern {^VGND$} -ground
+add_global_connection -net $ground_net -pin_pattern {^VNB$}
+add_global_connection -net $ground_net -pin_pattern {^vssd1$}
+
+# Fill goes back in at the end, so fillers are no part of the change.
+remove_fillers
+
+# START STATE
+set start {}
+foreach inst [$block getInsts] {
+    dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100
+global_route -start_incremental
+
+# BANNED CELLS
+# Same function and pins at the next drive, so the master is swapped in place.
+set changed {}
+set counts {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $replacements $master]} continue
+    $inst swapMaster [$db findMaster [dict get $replacements $master]]
+    dict set changed [$inst getName] 1
+    dict incr counts $master
+}
+
+# a222oi_1 becomes an a22o, for the A and B terms, driving an a21oi that adds the C term.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__a222oi_1"} continue
+    set name [$inst getName]
+    set location [$inst getLocation]
+    set nets {}
+    foreach pin {A1 A2 B1 B2 C1 C2 Y} {
+        dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set first [odb::dbInst_create $block [$db findMaster $a222_first] ${name}_ab]
+    set second [odb::dbInst_create $block [$db findMaster $a222_second] $name]
+    set middle [odb::dbNet_create $block ${name}_ab_net]
+    foreach pin {A1 A2 B1 B2} {
+        [$first findITerm $pin] connect [dict get $nets $pin]
+    }
+    [$first findITerm X] connect $middle
+    [$second findITerm A1] connect [dict get $nets C1]
+    [$second findITerm A2] connect [dict get $nets C2]
+    [$second findITerm B1] connect $middle
+    [$second findITerm Y] connect [dict get $nets Y]
+    foreach part [list $first $second] {
+        $part setLocation {*}$location
+        $part setPlacementStatus PLACED
+        dict set changed [$part getName] 1
+    }
+    dict incr counts sky130_fd_sc_hd__a222oi_1
+}
+global_connect
+
+# LEGALIZE
+# Only the swapped and new cells may move, so unchanged cells are locked around the legalizer.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $changed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# WIRES
+# Nets on a pin that changed or moved lose their wires and are routed again.
+set touched {}
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set changed_here [dict exists $changed $name]
+    if {!$changed_here && [dict exists $start $name]} {
+        lassign [dict get $start $name] master location orient
+        if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+            set changed_here 1
+            incr moved
+        }
+    }
+    if {!$changed_here} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_swap_drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+
+# REPORT
+dict for {master count} $counts {
+    lappend report [format "%-36s %5d replaced" $master $count]
+}
+lappend report "[dict size $changed] cells changed, $moved unchanged cells moved, [dict size $touched] nets routed again"
+set file [open $report_dir/eco_swap.rpt w]
+puts $file [join $report \n]
+close $file
+puts [join $report \n]
+
+save_stage eco_1_swap
