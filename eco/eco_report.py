@@ -258,6 +258,7 @@ def build_report(eco, frozen, banned):
             moved.append(name)
     changed = len(added) + len(removed) + len(resized) + len(retyped)
     base = len(frozen_cells)
+    changed_names.extend(sorted(added + resized + retyped))
 
     lines.append("CHANGED STANDARD CELLS (by instance name, fill, tap and decap apart)")
     lines.append(f"{'added':<34}{len(added):>9}")
@@ -345,6 +346,10 @@ def build_report(eco, frozen, banned):
     return lines, failures
 
 
+# Instances that the layout picture marks
+changed_names = []
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the ECO's DEF with the frozen DEF.")
     parser.add_argument("--banned", required=True, help="banned masters, one a line")
@@ -368,6 +373,8 @@ def main():
     with open(arguments.report, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     print("\n".join(lines))
+    with open(os.path.join(os.path.dirname(arguments.report) or ".", "changed_instances.txt"), "w") as stream:
+        stream.write("".join(f"{name}\n" for name in changed_names))
     return 1 if failures else 0
 
 
