@@ -10,7 +10,9 @@ include tools/tools.mk
 
 DESIGN := design.json
 SIGNOFF_CONFIG := signoff/mre_top.toml
-SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+SIGNOFF_FLAGS ?=
+SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+SIGNOFF_ECO := signoff run signoff/mre_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN) $(1) 2>/dev/null)
 RTL_FILES := $(call design_list,files)
@@ -37,7 +39,7 @@ FLOW_NETLIST ?= $(PNR_OUT)/6_detail_place.v
 FLOW_CI_TARGETS ?= layout-place check-floorplan check-floorplan-selftest
 FLOW_SIGNOFF_TARGETS ?= signoff-inputs layout-final clock-report
 
-.PHONY: all synth equivalence early bench mutants ci signoff rtl-reset-sim rtl-reset-sim-selftest FORCE
+.PHONY: all synth equivalence early bench mutants ci signoff signoff-frozen signoff-eco rtl-reset-sim rtl-reset-sim-selftest FORCE
 
 all: signoff
 
@@ -123,9 +125,15 @@ rtl-reset-sim-selftest:
 	  > $(RTL_SIM_OUT)/selftest/run.log 2>&1; then echo "the four-state run passed assertions disabled by the reset alone"; exit 1; fi
 	@echo "four-state RTL selftest: $$(grep -c '^ERROR' $(RTL_SIM_OUT)/selftest/run.log) assertions failed on the old disable condition, as they must"
 
-ci: bench mutants synth $(FLOW_CI_TARGETS) equivalence early
+ci: bench mutants eco-kit-check eco-kit-selftest synth $(FLOW_CI_TARGETS) equivalence early
 
-signoff: synth equivalence rtl-reset-sim rtl-reset-sim-selftest $(FLOW_SIGNOFF_TARGETS)
+# The frozen design first, then the kit-update ECO on its routed database
+signoff: signoff-frozen signoff-eco
+
+signoff-frozen: synth equivalence rtl-reset-sim rtl-reset-sim-selftest $(FLOW_SIGNOFF_TARGETS)
 	$(SIGNOFF) --out build/signoff-full
+
+signoff-eco: signoff-frozen $(ECO_SIGNOFF_TARGETS)
+	$(SIGNOFF_ECO) --out build/signoff-eco
 
 FORCE:
