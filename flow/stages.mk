@@ -325,4 +325,12 @@ reset-sim-selftest: scripts/reset_x_tb.sv $(PNR_OUT)/11_final.odb
 	@grep -q '^UNKNOWN cls_ready' $(SIM_OUT)/unknown_d.log || { tail -20 $(SIM_OUT)/unknown_d.log; exit 1; }
 	@echo "reset selftest: the unknown register failed the check, as it must"
 
-FLOW_SIGNOFF_TARGETS := signoff-inputs layout-final clock-report scan-sim scan-sim-selftest reset-sim reset-sim-selftest
+FLOW_SIGNOFF_TARGETS := signoff-inputs layout-final clock-report scan-sim scan-sim-selftest reset-sim reset-sim-selftest sram-margin
+
+# SRAM READ MARGIN
+# Slack of each SRAM read port's worst path at ss, and the clock-to-output the macro could have
+# before that path fails. The macros have typical views only, so these are estimates.
+sram-margin: $(PNR_OUT)/mre_top.sdc
+	@$(pnr_environment) $(PNR) scripts/sram_margin.tcl > $(PNR_OUT)/logs/sram_margin.log 2>&1 \
+	  || { tail -20 $(PNR_OUT)/logs/sram_margin.log; exit 1; }
+	@cat $(PNR_OUT)/reports/sram_margin.rpt
