@@ -3,7 +3,8 @@ Sangro-MRE design review
 
 The plan was reviewed before design work by engineers who had no part in it, working concrete
 cases through it, and it was then fixed as listed below. Rows R2-1 to R2-4 come from a second
-review of the fixed plan.
+review of the fixed plan, and rows R3-1 to R3-6 from a reading of the design as signed off at RTL
+freeze, before the kit-update ECO.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +189,57 @@ review of the fixed plan.
        word.
      - ``mre_tb +test=tables`` (64-bit entry cases), ``+test=core_reset`` and ``+test=axi_reset`` (each reset between the halves); unit bench of the AXI side
      - passes (run 8)
+   * - R3-1
+     - The die that the LEF gives the chip is 2750.80 um by 2069.92 um (1.3289:1). Only the core
+       is 4:3, because the die margins were rounded to the site width on one axis and the row
+       height on the other.
+     - moderate
+     - The die is the smallest 4:3 rectangle on whole micrometres that keeps 10 um around the
+       core, 2760.00 um by 2070.00 um (5,713,200 um2), with the same core centred on the site and
+       row grids. Pins, clock pin offsets, met5 strap ends and the sign-off feed points follow by
+       script. The floorplan check holds the die's ratio to a database unit.
+     - floorplan check (CI), whose selftest fails on the old die; sign-off goal ``die_area_um2``
+     - passes (run 14)
+   * - R3-2
+     - ``func`` holds ``scan_en`` at 0 and ``shift`` at 1 by case analysis, so its fall through
+       the enable tree before the capture edge is timed in no mode.
+     - moderate
+     - In ``shift`` the tester drives ``scan_en`` with the tester's input delay (a fifth of the
+       50 ns period) on both clocks, like the scan inputs. ``test_mode`` stays at 1.
+     - sign-off ``slack`` in ``shift``; path excerpt in the runs folder
+     - passes, +31.8 ns to the latest enable pin at ss (run 14)
+   * - R3-3
+     - Every SRAM read path rests on a typical-only view with a 10% derate, and the margin at the
+       slow corner was not stated.
+     - moderate
+     - The plan gives each read port's slack at ss and the clock-to-output that the macro could
+       have before the path fails (estimates).
+     - ``make sram-margin``
+     - tightest is the queue memory's refill read, +1.562 ns, 2.055 ns allowed against 0.493 ns
+       (run 14)
+   * - R3-4
+     - The run record put 70.6 mW of 96.1 mW on the SRAMs at 4.8 mW each, but eight macros at
+       4.8 mW make 38.4 mW.
+     - minor
+     - Corrected from the power report (see the runs folder): the SRAM figure given there was
+       not the macros' power alone.
+     - sign-off ``power``
+     - corrected (run 14)
+   * - R3-5
+     - 47 RTL assertions fire at the first clock edge in four-state and random-start RTL runs,
+       because ``disable iff (rst)`` does not hold while the synchronized reset is still
+       unknown.
+     - minor
+     - The assertions are disabled while ``rst !== 1'b0``. The synthesized netlist is
+       byte-identical to the frozen one. The four-state and random-start RTL runs join the reset
+       checks of ``make signoff``.
+     - ``make rtl-reset-sim``, whose selftest fails 47 assertions on the old condition
+     - passes (run 14)
+   * - R3-6
+     - The placed picture shows the queue logic in the spine west of the queue memories and the
+       planned head-buffer channel between Q0 and Q1 nearly empty.
+     - minor
+     - No change, since timing is met: the refill reads have +1.562 ns at ss. The plan describes
+       the floorplan as built and where global routing runs short.
+     - plan, floorplan as built
+     - described (run 14)

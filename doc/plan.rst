@@ -577,9 +577,35 @@ Measured outline
 The floorplan script computes the outline from the synthesized netlist at 45 queues (runs table,
 run 3): 397,719 um2 of cells, 64,299 um2 more for the 10,278 flops once they become scan flops
 (6.256 um2 each), 57,224 um2 of taps and 1,994,830 um2 of macros. At 45% this gives a core of
-2,730.56 um by 2,048.16 um (5.593 mm2, 44.95%) and a die of 2,750.80 um by 2,069.92 um. The
-macros keep their distances to the core edges and to each other, so the wider core widens the
-ingress and AXI strip in the west.
+2,730.56 um by 2,048.16 um (5.593 mm2, 44.95%). The macros keep their distances to the core edges
+and to each other, so the wider core widens the ingress and AXI strip in the west.
+
+The die is the outline that the chip sees, so it is itself 4:3: the smallest 4:3 rectangle on
+whole micrometres that leaves at least 10 um around the core, 2,760.00 um by 2,070.00 um
+(5.713 mm2). The core sits in its middle at (14.72 um, 10.88 um), on the site and row grids.
+
+Floorplan as built
+~~~~~~~~~~~~~~~~~~
+
+The macros stand where the table above puts them, shifted with the measured core. The placer did
+not fill the head-buffer channel between Q0 and Q1 as planned (run 14, ``runs/placed.png``):
+
+- The queue logic (head buffers, arbiter, output mux) sits in the spine west of the queue
+  memories, in one block from about x = 850 um to 2,000 um and y = 500 um to 1,550 um, together
+  with the walker, the sequence unit and the header builder. The head buffers take the bus copy from the
+  header builder in the spine and send their grant to the output mux, and both have many more
+  wires than the refill data from the queue memories, so the placer pulls them west.
+- The head-buffer channel holds only a few scattered cells. It stays so because the refill reads have room: the queue memory's read path has +1.562 ns at ss (see SRAM
+  read margin), so moving 5,760 head-buffer flops east would gain nothing that a limit asks for.
+- The AXI logic sits at the south edge next to its pins, west of the template memories, and the
+  ingress beside the group table. The rest of the west strip is empty.
+
+Global routing ends with 54 gcell edges over the adjusted capacity and none over the real one;
+the detailed router clears them with no violation. 52 of them lie in one patch at x = 1,500 um to
+1,700 um and y = 600 um to 900 um, at the east side of the spine opposite Q1, 38 on vertical and
+16 on horizontal edges. The nets there are the refill data from Q1's read port (``ring_read``),
+which fan out to the head buffers of 45 queues, crossing the queue control and the clock leaves
+of the densest part of the spine.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -603,6 +629,20 @@ so that the ingress and AXI-side registers arrive with the east cluster.
 - The ``axi_clk`` tree is short, so delay is added at its root until its mean insertion matches
   that of ``clk`` within 0.2 ns. The crossings then see the 0 to 0.8 ns source window plus at
   most 0.2 ns.
+
+The tree as built is the tree builder's, not the trunk with taps above, which came out slower
+when it was built (runs table, run 7). The builder works under a 0.3 ns skew bound with
+inverters alone, repeaters at most 400 um apart and at most ten loads on a net, and any net
+still over 0.4 ns of estimated slew at ss gets a larger driver. Each SRAM clock pin gets a buffer
+fed from the leaf that clocks its capture registers, or a level above it. The ``axi_clk`` root
+chain is chosen as a whole: a ``clkbuf_4`` drives the root, and the mix of delay cells ahead of
+it is the one whose measured shifts bring the worse corner nearest ``clk``.
+
+The match of the two means is narrow by nature. The comparison takes each clock at the middle of
+its source window, which is 0.4 ns for ``axi_clk`` at every corner, while both trees shrink by
+about 2.7 times from ss to ff. With delay cells of the ``clk`` tree's ratio the ``axi_clk`` mean
+can lie within 0.2 ns of ``clk`` at both corners only while it is 0.13 ns to 0.2 ns early at ss,
+so the layout keeps 30 ps to 50 ps at each corner and the ECO retunes the chain.
 
 Half-cycle SRAM reads
 ~~~~~~~~~~~~~~~~~~~~~
@@ -633,6 +673,96 @@ capture register. At ss:
 These figures rest on the typical-only SRAM views and are estimates. Only a capture register or
 a single mux stands on these paths, except the refill path, where each ``dout1`` bit of the queue
 memory fans out to the 64 head-buffer entries through about three buffer levels.
+
+SRAM read margin
+~~~~~~~~~~~~~~~~
+
+``make sram-margin`` reads each read port's worst path at ss on the extracted layout: its slack,
+the macro's clock-to-output in it (the typical view with the 10% derate) and the clock-to-output
+at which the path would fail, which is the sum of the two. All of them rest on the typical-only
+views and are estimates (run 14). Port 0 of the queue memories is a write port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Macro, port
+     - Slack (ns)
+     - Clock-to-output in the path (ns)
+     - Clock-to-output allowed (ns)
+   * - group lookup (half cycle)
+     - ``u_group_ram``, 1
+     - +2.603
+     - 0.399
+     - 3.002
+   * - sequence read (half cycle)
+     - ``u_seq_ram``, 1
+     - +3.377
+     - 0.484
+     - 3.861
+   * - list read, low word
+     - ``u_list_ram_lo``, 1
+     - +2.562
+     - 0.474
+     - 3.037
+   * - list read, high word
+     - ``u_list_ram_hi``, 1
+     - +2.255
+     - 0.500
+     - 2.755
+   * - template read, low word
+     - ``u_tmpl_ram_lo``, 1
+     - +3.599
+     - 0.432
+     - 4.031
+   * - template read, high word
+     - ``u_tmpl_ram_hi``, 1
+     - +2.717
+     - 0.432
+     - 3.149
+   * - queue refill, low half of the queues
+     - ``u_queue_ram_lo``, 1
+     - +1.787
+     - 0.528
+     - 2.314
+   * - queue refill, high half of the queues
+     - ``u_queue_ram_hi``, 1
+     - +1.562
+     - 0.493
+     - 2.055
+   * - group table, AXI read
+     - ``u_group_ram``, 0
+     - +3.406
+     - 0.408
+     - 3.814
+   * - sequence table, AXI read
+     - ``u_seq_ram``, 0
+     - +1.850
+     - 0.437
+     - 2.287
+   * - list table, AXI read, low word
+     - ``u_list_ram_lo``, 0
+     - +2.341
+     - 0.476
+     - 2.817
+   * - list table, AXI read, high word
+     - ``u_list_ram_hi``, 0
+     - +2.414
+     - 0.466
+     - 2.880
+   * - template table, AXI read, low word
+     - ``u_tmpl_ram_lo``, 0
+     - +3.301
+     - 0.431
+     - 3.732
+   * - template table, AXI read, high word
+     - ``u_tmpl_ram_hi``, 0
+     - +3.082
+     - 0.464
+     - 3.546
+
+The tightest read is the refill from the queue memories into the head buffers, which may take
+about four times the derated typical clock-to-output before it fails.
 
 IR drop
 ~~~~~~~
@@ -673,6 +803,63 @@ changes at most 8% of the standard-cell instances.
 ``a22o`` driving an ``a21oi``. The ECO's frozen table therefore keeps pins and outline but not
 logic. The count of banned instances in the netlist is reported from the first synthesis on, to
 watch the 8% share early. ``mre_top_eco`` signs the ECO off with the same limits.
+
+Updated views
+~~~~~~~~~~~~~
+
+``make eco-kit`` writes the updated views under the build folder from the installed kit and the
+flow's settings, and ``make eco-kit-check`` holds every changed value to exactly 1.12 times the
+kit's and every other value to the kit's, in CI, with a selftest of bad copies (a 1.10 scale, a
+met4 term, a met2 resistance). Met1 to met3 capacitance counts as:
+
+- in the technology LEF, ``CAPACITANCE CPERSQDIST`` and ``EDGECAPACITANCE`` of met1, met2 and met3
+  (6 values)
+- in the flow's layer RC, the capacitance of met1, met2 and met3 at ss and ff (6 values)
+- in each corner's extraction rules, every coupling and fringe value of the ``OVER``, ``UNDER``,
+  ``DIAGUNDER`` and ``OVERUNDER`` tables whose measured wire is on met1, met2 or met3 (1,050
+  values a file, 151 of them zero). The rules number li1 as metal 1, so these are their metals 2
+  to 4.
+
+Resistance and the ``RESOVER`` tables stay as they are, and so do the tables of li1, met4 and met5
+wires, even where met1 to met3 is the neighbour. Those are the capacitance of a wire on a layer
+that the update leaves alone, and raising them would slow met4 trunks as well. The banned list has the seven masters, each checked in the ss,
+tt and ff Liberty.
+
+ECO stages
+~~~~~~~~~~
+
+The ECO reads the frozen final DEF under the updated technology LEF and works in stages, each
+saving a database and a DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - ``eco-impact``
+     - The frozen layout timed under the updated views at ss, tt and ff in both modes, the clock
+       report at ss and ff, and the banned instances by master
+   * - ``eco-swap``
+     - Each banned gate takes the next drive in place (``a2111oi_2``, ``o2111ai_2``, ``a32oi_2``,
+       ``o32ai_2``), each delay cell the next longer cell of its family (``dlygate4sd2_1``,
+       ``dlymetal6s4s_1``), which keeps hold. Fill is removed, unchanged cells are locked around
+       legalization, and only nets on changed or moved pins lose their wires before an
+       incremental global and detailed route.
+   * - ``eco-repair``
+     - The ``axi_clk`` root chain is retuned from the impact record's signed clock figures, then
+       slew, setup and hold are repaired on wires extracted by the updated rules with the banned
+       masters excluded, and the router reroutes what changed. The hold margin is just under
+       zero, because the frozen flow's 0.15 ns margin padded 1,721 endpoints that met hold with
+       1,266 buffers.
+   * - ``eco-finish``
+     - Antenna repair where needed, fill, supply connections and checks
+   * - ``eco-extract``
+     - SPEF at ss and ff by the updated rules, timing reports and the SDC
+
+``make eco-report`` then compares the ECO's DEF with the frozen one: banned instances by master,
+changed standard cells (added, removed, resized, retyped) as a share of the frozen design's
+standard cells without fill and taps, and each SRAM's origin and orientation. Its selftest fails
+on the frozen DEF, which still holds the banned cells, and on a moved or turned SRAM.
 
 Verification plan
 -----------------
@@ -763,7 +950,14 @@ every corner with the frozen RTL, coverage reached its limits, and the bench pas
 figures of the sustained rate and the latency. From here on an RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
-The outline is fixed with the RTL: a 4:3 core of 2,730.56 um by 2,048.16 um (5.593 mm2) inside
-a die of 2,750.80 um by 2,069.92 um (5.694 mm2), which adds a 10 um margin. At the floorplan the
-standard cells take 397,719 um2, 462,018 um2 with the scan flops, and with taps and macros the
-utilization is 44.95%.
+The outline fixed with the RTL was a 4:3 core of 2,730.56 um by 2,048.16 um inside a die of
+2,750.80 um by 2,069.92 um. Before the kit-update ECO the die itself was made 4:3, 2,760.00 um by
+2,070.00 um (5.713 mm2), around the same core. At the floorplan the standard cells take
+397,719 um2, 462,018 um2 with the scan flops, and with taps and macros the utilization is 44.95%.
+
+One RTL change followed the freeze, for a failing test. In four-state and random-start RTL runs
+47 assertions fired at the first clock edge, because ``disable iff (rst)`` does not hold while the
+synchronized reset is still unknown. The assertions are now disabled while ``rst !== 1'b0``. They
+are not synthesized, and the netlist synthesized from the changed RTL is byte-identical to the
+frozen one (sha256 6993912a...). The four-state and random-start RTL runs are part of the reset
+checks of ``make signoff``.
