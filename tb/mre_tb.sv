@@ -1238,10 +1238,12 @@ module mre_tb;
   bit    checkpoint_go;
   string checkpoint_label;
   bit    checkpoint_sequences;
+  int    checkpoint_limit;
 
-  task automatic checkpoint(string label, bit read_sequences = 1);
+  task automatic checkpoint(string label, bit read_sequences = 1, int limit = 6000);
     checkpoint_label = label;
     checkpoint_sequences = read_sequences;
+    checkpoint_limit = limit;
     checkpoint_go = 1;
     wait (checkpoint_go === 1'b0);
   endtask
@@ -1250,15 +1252,15 @@ module mre_tb;
     checkpoint_go = 0;
     forever begin
       wait (checkpoint_go === 1'b1);
-      run_checkpoint(checkpoint_label, checkpoint_sequences);
+      run_checkpoint(checkpoint_label, checkpoint_sequences, checkpoint_limit);
       checkpoint_go = 0;
     end
   end
 
-  task automatic run_checkpoint(string label, bit read_sequences);
+  task automatic run_checkpoint(string label, bit read_sequences, int limit);
     logic [31:0] data;
     int used[$];
-    wait_complete(label);
+    wait_complete(label, limit);
     wait_cycles(40);
     if (copy_open)
       fail($sformatf("%s: a partial copy is still open", label));
@@ -1856,7 +1858,8 @@ module mre_tb;
     drain_percent = 60;
     for (int k = 0; k < 160; k++)
       send(pick_traffic_group(0));
-    checkpoint("back-pressure");
+    // At 45% ready and 60% drain, 160 packets took up to 6,550 cycles in some seeds.
+    checkpoint("back-pressure", 1, 12000);
     ready_percent = 100;
     drain_percent = 100;
 
