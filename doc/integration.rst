@@ -44,3 +44,119 @@ Physical
   are the met5 strap ends on the west and east edges, where the parent grid connects.
 * The static IR-drop limit of 3% per rail applies to the block alone. In a hierarchy the
   parent's drop adds to it, so the chip budget must be shared out between the levels.
+
+Hand-off views
+--------------
+
+Two layouts are handed over, one for each kit. The frozen design is for the kit as installed.
+The ECO design is for the kit update, which bans seven drive-1 and delay cells and raises met1 to
+met3 capacitance by 12%. Use the ECO design's views with the updated kit, and the frozen design's
+with the original kit. ``make signoff`` builds both sets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Frozen design (original kit)
+     - ECO design (kit update)
+   * - GDS
+     - ``build/pnr/mre_top.gds``
+     - ``build/eco/pnr/mre_top.gds``
+   * - Abstract LEF (2,760 um by 2,070 um, 286 pins)
+     - ``build/pnr/views/mre_top.lef``
+     - ``build/eco/pnr/views/mre_top.lef``
+   * - Liberty at ss_100C_1v60 and ff_n40C_1v95
+     - ``build/pnr/views/mre_top_<corner>.lib``
+     - ``build/eco/pnr/views/mre_top_<corner>.lib``
+   * - Netlist
+     - ``build/pnr/11_final.v``
+     - ``build/eco/pnr/eco_final.v``
+   * - SPEF at ss and ff
+     - ``build/pnr/mre_top_<corner>.spef``
+     - ``build/eco/pnr/mre_top_<corner>.spef``
+   * - SDC
+     - ``build/pnr/mre_top.sdc``
+     - ``build/eco/pnr/mre_top.sdc``
+
+Each Liberty view was written with its corner alone loaded and from constraints without the
+driving cells of the slow library. The timing views of the SRAMs are typical only, so every
+path through them is an estimate. The ECO design holds none of the banned masters:
+``sky130_fd_sc_hd__a2111oi_1``, ``o2111ai_1``, ``a222oi_1``, ``a32oi_1``, ``o32ai_1``,
+``dlygate4sd1_1`` and ``dlymetal6s2s_1``. The ECO keeps the outline, the pins and their order,
+and the SRAM placement of the frozen design, so one floorplan slot serves both.
+
+Port budgets
+------------
+
+Budgets count from the mean arrival of the port's clock at the block's registers. Inputs are
+driven by a ``sky130_fd_sc_hd__buf_4`` and outputs see 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max (ns)
+     - Output delay, max (ns)
+   * - ``cls_*``
+     - ``clk``
+     - 5.5
+     - 6.1 (``cls_ready``)
+   * - ``sch_*``
+     - ``clk``
+     - 5.0
+     - 6.1
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 10.0
+     - 10.0
+   * - ``scan_in*``, ``scan_out*`` in functional mode
+     - ``clk`` (``axi_clk`` for chain 7)
+     - 5.0
+     - 6.1
+   * - every port in shift mode, ``scan_en`` included
+     - both, at 20 MHz
+     - 10.0
+     - 10.0
+
+Every minimum delay is 0. The pin of each port and its edge are listed in the Sangro-MRE
+specification (floorplan) and in the abstract LEF.
+
+Clock insertion to balance against
+----------------------------------
+
+The parent tree should deliver ``clk`` to the block's pin so that the block's registers line up
+with the neighbouring blocks. The block's own insertion from its ``clk`` pin, by the project's
+clock report on the extracted layouts (runs 14 and 16 of the runs table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - Frozen, ss
+     - Frozen, ff
+     - ECO, ss
+     - ECO, ff
+   * - ``clk`` mean at the registers
+     - 2.862
+     - 1.079
+     - 2.950
+     - 1.109
+   * - ``clk`` latest sink
+     - 3.181
+     - 1.227
+     - 3.291
+     - 1.266
+   * - ``axi_clk`` mean at the registers, middle of its source window
+     - 2.719
+     - 1.247
+     - 2.772
+     - 1.269
+
+Supply
+------
+
+The supply nets are ``VPWR`` and ``VGND``. Their pins are the ends of the met5 straps on the west
+and east die edges, 1.6 um wide at a 27.2 um pitch, 150 ends for each net. The block's IR drop
+was computed with every strap end fed as an ideal source, so the parent grid must reach each of
+them. The SRAMs' ``vccd1`` and ``vssd1`` are joined to these nets inside the block.
