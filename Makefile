@@ -12,7 +12,8 @@ DESIGN := design.json
 SIGNOFF_CONFIG := signoff/mre_top.toml
 SIGNOFF_FLAGS ?=
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
-SIGNOFF_ECO := signoff run signoff/mre_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_ECO := signoff run signoff/mre_top_eco.toml -j $(THREADS) $(SIGNOFF_ECO_FLAGS)
 
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN) $(1) 2>/dev/null)
 RTL_FILES := $(call design_list,files)
