@@ -64,8 +64,9 @@ Clock report on the extracted design:
 Sign-off figures: setup slack +1.344 ns (ss), +3.051 (tt), +3.795 (ff) in ``func`` and at least
 +20.2 ns in ``shift``; hold +0.561, +0.295 and +0.162 ns; ``clk`` latency 2.79 ns and skew
 0.31 ns by sign-off's count; port skew 0.19 ns; clock slew 116 ps at tt; 0 DRC and router
-violations; IR drop 0.36% (5.8 mV); power 96.1 mW, of which 70.6 mW are the SRAMs at 4.8 mW
-each; utilization 48.2%; cell area 640,846 um2; lines 100% and branches 99.7% covered; mutants
+violations; IR drop 0.36% (5.8 mV); power 96.1 mW, of which 70.6 mW are the SRAMs (their own Liberty power in the workload,
+3.15 mW for each 1 KB macro and 4.54 mW for each 2 KB macro, plus the 4.8 mW per macro that the
+limits add, as the power report of run 14 shows); utilization 48.2%; cell area 640,846 um2; lines 100% and branches 99.7% covered; mutants
 26 of 30 and 18 of 20 caught.
 
 Paths through the SRAMs rest on their typical-only views, so their slacks are estimates.
