@@ -243,3 +243,17 @@ freeze, before the kit-update ECO.
        the floorplan as built and where global routing runs short.
      - plan, floorplan as built
      - described (run 14)
+   * - R3-7
+     - Three mutants survived the bench at RTL freeze: bit 4 of a queue's ring counter held at 0,
+       bit 15 of the refill arbiter's priority span held at 0, and the sequence increment flag
+       without its reset.
+     - minor
+     - The arbiter bit changes which waiting refill is served first, which a port can show: the
+       credits run now starves pairs of queues and checks that each waiting copy leaves as three
+       beats on consecutive edges. The other two cannot be seen at any port. A queue holds at
+       most 13 words, since a copy is admitted only while its queue counts at most 10, so the
+       5-bit ring counter never reaches 16. The increment flag without its reset differs only
+       for a reset of a single clock edge; the specification demands at least four cycles, and
+       the second reset edge clears the flag and everything it feeds.
+     - ``mre_tb +test=credits``; sign-off ``mutants``
+     - arbiter mutant caught, 29 of 30 and 19 of 20 (run 14); two left, no port shows them

@@ -131,8 +131,72 @@ design area with macros after routing.
      - 
      - 
      - sign-off at RTL freeze (mutants 28 of 30, 19 of 20)
+   * - 12
+     - 83ce066
+     - ``make signoff`` on the 4:3 die, SIGNOFF FAIL (clock slew)
+     - +1.623
+     - 0
+     - 
+     - 
+     - 0
+     - 
+     - sign-off on the 4:3 die
+   * - 13
+     - 02374e3, 0e44b0f
+     - clock tree trials, routed and extracted in a side build
+     - +1.205 to +1.719
+     - 0
+     - +0.154 to +0.163
+     - 
+     - 0
+     - 
+     - sign-off on the 4:3 die
+   * - 14
+     - 91da3a1
+     - ``make signoff`` in the checkout, SIGNOFF PASS
+     - +1.503
+     - 0
+     - +0.155
+     - 54
+     - 0
+     - 641,089 cells
+     - sign-off on the 4:3 die
+   * - 15
+     - 4874a63
+     - ECO impact: run 14's layout under the updated kit views
+     - +1.284
+     - 0
+     - +0.164
+     - 
+     - 
+     - 
+     - ECO
+   * - 16
+     - e70d2c3
+     - ECO stages and ``mre_top_eco`` layout and timing checks, all passing
+     - +1.342
+     - 0
+     - +0.155
+     - 
+     - 0
+     - 141 cells changed (0.22%)
+     - ECO
+   * - 17
+     - RELEASE_COMMIT
+     - ``make signoff`` in a clean clone beside the checkout, both configurations with
+       ``--release``
+     - FROZEN_SS / ECO_SS
+     - 0
+     - FROZEN_HOLD / ECO_HOLD
+     - 54
+     - 0
+     - FROZEN_CELLAREA / ECO_CELLAREA
+     - release 1.0
 
 The records are in this folder: ``queue_count.rst``, ``placement.rst``, ``clock_tree.rst``,
-``first_signoff.rst`` and ``signoff.rst``. ``signoff.csv`` holds the figures that run 10
-wrote with ``signoff run --record``, which the sign-off's ``record`` check compares with later
-runs. The pictures ``placed.png`` and ``routed.png`` are from runs 4 and 7.
+``first_signoff.rst``, ``signoff.rst`` (run 10), ``signoff_4x3.rst`` (runs 12 to 14), ``eco.rst``
+(runs 15 and 16) and ``release.rst`` (run 17). ``signoff.csv`` holds the figures that run 17
+wrote with ``signoff run --record`` for both configurations, which the sign-off's ``record``
+check compares with later runs. The pictures ``placed.png`` and ``routed.png`` are from run 14,
+and ``eco_changed.png``, the ECO layout with its changed instances marked, from run 16. Run 17's
+rebuild repeats runs 14 and 16 exactly.
