@@ -119,8 +119,27 @@ driven by a ``sky130_fd_sc_hd__buf_4`` and outputs see 10 fF.
      - 10.0
      - 10.0
 
-Every minimum delay is 0. The pin of each port and its edge are listed in the Sangro-MRE
-specification (floorplan) and in the abstract LEF.
+Every minimum delay is 0. The pins lie on the die edges on met2 (south and north) and met3
+(west and east), the same in both layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - North
+     - ``cls_valid``, ``cls_ready``, ``cls_data[63:0]``, within 450 um of the west corner
+   * - East
+     - ``sch_valid``, ``sch_ready``, ``sch_data[63:0]``, ``sch_queue[5:0]``, ``sch_beat[1:0]``,
+       ``sch_credit_valid``, ``sch_credit_queue[5:0]``, ``sch_link_up``, between the two queue
+       memories
+   * - South
+     - ``axi_clk`` 30 um from the west corner, ``s_axi_*`` and ``axi_rst_n`` within 800 um
+   * - West
+     - ``clk`` 30 um from the south corner, ``rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+
+The abstract LEF gives each pin's exact place.
 
 Clock insertion to balance against
 ----------------------------------
