@@ -99,7 +99,15 @@ $(ECO_OUT)/mre_top.gds: flow/gds_merge.py $(ECO_OUT)/gds/mre_top.lyt $(ECO_OUT)/
 	@grep -q 'pin shapes copied' $(ECO_OUT)/logs/gds.log
 	@mv $(ECO_OUT)/gds/merged.gds $@
 
-eco-gds: $(ECO_OUT)/mre_top.gds
+# Each earlier stage's layout as GDS too, for review of the steps
+$(ECO_OUT)/gds/eco_%.gds: flow/gds_merge.py $(ECO_OUT)/gds/mre_top.lyt $(ECO_OUT)/eco_%.odb $(GDS_CELLS)
+	@echo "ECO GDS of stage eco_$*"
+	@$(PYTHON3) flow/gds_merge.py $(ECO_OUT)/gds/mre_top.lyt $(ECO_OUT)/eco_$*.def mre_top $(basename $@).part.gds $(GDS_CELLS) \
+	  > $(ECO_OUT)/logs/gds_eco_$*.log 2>&1 || { tail -20 $(ECO_OUT)/logs/gds_eco_$*.log; exit 1; }
+	@grep -q 'pin shapes copied' $(ECO_OUT)/logs/gds_eco_$*.log
+	@mv $(basename $@).part.gds $@
+
+eco-gds: $(ECO_OUT)/mre_top.gds $(ECO_OUT)/gds/eco_1_swap.gds $(ECO_OUT)/gds/eco_2_repair.gds
 
 # HAND-OFF VIEWS
 $(ECO_OUT)/views/mre_top.lef: flow/abstract.tcl $(ECO_COMMON) $(ECO_OUT)/eco_final.odb
@@ -142,5 +150,5 @@ eco-reset-sim: scripts/reset_x_tb.sv $(ECO_OUT)/eco_final.odb
 	  || { grep -E 'UNKNOWN|FAIL|rror' $(ECO_SIM_OUT)/reset_x.log | head -20; exit 1; }
 	@grep '^RESET X PASS' $(ECO_SIM_OUT)/reset_x.log
 
-ECO_SIGNOFF_TARGETS := eco-kit-check eco-impact eco-views eco-clock-report eco-report eco-report-selftest eco-picture \
+ECO_SIGNOFF_TARGETS := eco-kit-check eco-impact eco-gds eco-views eco-clock-report eco-report eco-report-selftest eco-picture \
 	eco-scan-sim eco-reset-sim
