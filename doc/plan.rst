@@ -642,7 +642,7 @@ The match of the two means is narrow by nature. The comparison takes each clock 
 its source window, which is 0.4 ns for ``axi_clk`` at every corner, while both trees shrink by
 about 2.7 times from ss to ff. With delay cells of the ``clk`` tree's ratio the ``axi_clk`` mean
 can lie within 0.2 ns of ``clk`` at both corners only while it is 0.13 ns to 0.2 ns early at ss,
-so the layout keeps 30 ps to 50 ps at each corner and the ECO retunes the chain.
+so the layouts keep 22 ps to 57 ps at each corner (runs 14 and 16) and the ECO retunes the chain.
 
 Half-cycle SRAM reads
 ~~~~~~~~~~~~~~~~~~~~~

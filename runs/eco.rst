@@ -1,5 +1,5 @@
-Kit-update ECO (runs 15 and 16)
-===============================
+Kit-update ECO (runs 15 to 17)
+==============================
 
 Impact on the frozen layout (run 15)
 ------------------------------------
@@ -115,7 +115,30 @@ A sign-off run of ``mre_top_eco`` with ``--only`` the layout, timing and frozen 
 them all: frozen (ports, pins, pin order, outline), placement, routing with the updated
 technology LEF, macros, grid, parasitics and corners with the updated rules, slack, clocks,
 electrical, SDC, constraints and exceptions. Its only failure was the two bench goals, whose
-figures that subset does not measure. The whole run is run 17.
+figures that subset does not measure.
+
+Run 17: whole sign-off of the ECO
+---------------------------------
+
+``signoff run signoff/mre_top_eco.toml -j 4 --record`` in the checkout at commit 85212f4, on the
+layout of run 16, after ``make`` of the ECO's views, clock report, ECO report with its selftest,
+picture and gate-level runs, 43 minutes:
+
+::
+
+   PASS  frozen       4 of 4 items passed
+   PASS  routing      6 of 6 items passed, 1961 s
+   PASS  drc          3 of 3 items passed, 2176 s
+   PASS  ir           2 of 2 items passed, 2182 s
+   PASS  mutants      2 of 2 items passed, 2587 s
+   PASS  goals        6 of 6 items passed, 0 s
+   SIGNOFF PASS mre_top_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup +1.342 / +3.092 / +3.819 ns and hold +0.661 / +0.288 / +0.155 ns at ss / tt / ff, shift
++20.2 ns; clock latency 3.02 ns and skew 0.36 ns by sign-off's count, clock pin slew 136.5 ps at
+tt; IR drop 0.372% (6.0 mV); power 97.2 mW; cell area 641,515 um2; frozen figures: 1 cell added,
+140 resized, 0 removed, 44 moved, 523 nets rerouted; ``eco_changed_share`` 0.0022. ``record``
+wrote the ECO's rows of ``runs/signoff.csv``.
 
 ``eco_changed.png`` is the ECO layout with each changed instance marked by a cross. The swaps
 lie where the banned gates were, in the spine and at the AXI logic by the south edge.
