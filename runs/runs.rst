@@ -182,21 +182,31 @@ design area with macros after routing.
      - 141 cells changed (0.22%)
      - ECO
    * - 17
-     - RELEASE_COMMIT
-     - ``make signoff`` in a clean clone beside the checkout, both configurations with
-       ``--release``
-     - FROZEN_SS / ECO_SS
+     - 85212f4
+     - whole sign-off of ``mre_top_eco`` in the checkout with ``--record``, SIGNOFF PASS
+     - +1.342
      - 0
-     - FROZEN_HOLD / ECO_HOLD
+     - +0.155
+     - 
+     - 0
+     - 641,515 cells
+     - ECO
+   * - 18
+     - 1878a50
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone beside the checkout, both
+       configurations
+     - +1.503 / +1.342
+     - 0
+     - +0.155 / +0.155
      - 54
      - 0
-     - FROZEN_CELLAREA / ECO_CELLAREA
+     - 641,089 / 641,515 cells
      - release 1.0
 
 The records are in this folder: ``queue_count.rst``, ``placement.rst``, ``clock_tree.rst``,
 ``first_signoff.rst``, ``signoff.rst`` (run 10), ``signoff_4x3.rst`` (runs 12 to 14), ``eco.rst``
-(runs 15 and 16) and ``release.rst`` (run 17). ``signoff.csv`` holds the figures that run 17
-wrote with ``signoff run --record`` for both configurations, which the sign-off's ``record``
-check compares with later runs. The pictures ``placed.png`` and ``routed.png`` are from run 14,
-and ``eco_changed.png``, the ECO layout with its changed instances marked, from run 16. Run 17's
-rebuild repeats runs 14 and 16 exactly.
+(runs 15 to 17) and ``release.rst`` (run 18). ``signoff.csv`` holds the figures that runs 14
+and 17 wrote with ``signoff run --record``, one configuration each, which the sign-off's
+``record`` check compared in run 18. The pictures ``placed.png`` and ``routed.png`` are from run 14,
+and ``eco_changed.png``, the ECO layout with its changed instances marked, from run 16. Run 18
+rebuilt the layouts of runs 14 and 16 bit for bit.
