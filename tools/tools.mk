@@ -22,6 +22,7 @@ GATE_SIM := $(SIM) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify
 # EQUIVALENCE
 EQCHECK := eqcheck
 EQCHECK_RUN := tools/eqcheck.sh
+EQCHECK_NETLISTS := tools/eqcheck_netlists.sh
 EQUIVALENCE_RUN := $(EQCHECK_RUN)
 
 # REPORTS
