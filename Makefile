@@ -31,6 +31,7 @@ RAM_LIBS := $(RAM_LIB_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
 -include eco/kit.mk
 -include eco/report.mk
 -include eco/eco.mk
+-include tests/tests.mk
 
 # FLOW HAND-OVER
 # flow/stages.mk may set these first.
@@ -126,7 +127,7 @@ rtl-reset-sim-selftest:
 	  > $(RTL_SIM_OUT)/selftest/run.log 2>&1; then echo "the four-state run passed assertions disabled by the reset alone"; exit 1; fi
 	@echo "four-state RTL selftest: $$(grep -c '^ERROR' $(RTL_SIM_OUT)/selftest/run.log) assertions failed on the old disable condition, as they must"
 
-ci: bench mutants eco-kit-check eco-kit-selftest synth $(FLOW_CI_TARGETS) equivalence early
+ci: bench mutants eco-kit-check eco-kit-selftest eco-rebuild-test eco-rebuild-selftest synth $(FLOW_CI_TARGETS) equivalence early
 
 # The frozen design first, then the kit-update ECO on its routed database
 signoff: signoff-frozen signoff-eco

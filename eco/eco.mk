@@ -44,7 +44,7 @@ endef
 
 .PHONY: eco-swap eco-repair eco-finish eco-extract eco-gds eco-views eco-clock-report eco-picture eco-scan-sim eco-reset-sim
 
-$(ECO_OUT)/hash/swap.sha: eco/swap.tcl $(ECO_COMMON) $(PNR_OUT)/11_final.odb $(PNR_SDC) pnr-force
+$(ECO_OUT)/hash/swap.sha: eco/swap.tcl eco/rebuild.tcl $(ECO_COMMON) $(PNR_OUT)/11_final.odb $(PNR_SDC) pnr-force
 	$(input_sums)
 
 $(ECO_OUT)/eco_1_swap.odb: $(ECO_OUT)/hash/swap.sha

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source eco/settings.tcl
+source eco/rebuild.tcl
 
 # FROZEN LAYOUT UNDER THE UPDATED TECHNOLOGY
 read_corner_libraries
@@ -54,31 +55,10 @@ foreach inst [$block getInsts] {
     dict incr counts $master
 }
 
-# a222oi_1 becomes an a22o, for the A and B terms, driving an a21oi that adds the C term.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__a222oi_1"} continue
-    set name [$inst getName]
-    set location [$inst getLocation]
-    set nets {}
-    foreach pin {A1 A2 B1 B2 C1 C2 Y} {
-        dict set nets $pin [[$inst findITerm $pin] getNet]
-    }
-    odb::dbInst_destroy $inst
-    set first [odb::dbInst_create $block [$db findMaster $a222_first] ${name}_ab]
-    set second [odb::dbInst_create $block [$db findMaster $a222_second] $name]
-    set middle [odb::dbNet_create $block ${name}_ab_net]
-    foreach pin {A1 A2 B1 B2} {
-        [$first findITerm $pin] connect [dict get $nets $pin]
-    }
-    [$first findITerm X] connect $middle
-    [$second findITerm A1] connect [dict get $nets C1]
-    [$second findITerm A2] connect [dict get $nets C2]
-    [$second findITerm B1] connect $middle
-    [$second findITerm Y] connect [dict get $nets Y]
-    foreach part [list $first $second] {
-        $part setLocation {*}$location
-        $part setPlacementStatus PLACED
-        dict set changed [$part getName] 1
+# A222OI REBUILD
+foreach {name parts} [rebuild_a222oi $block $db $a222_first $a222_second] {
+    foreach part $parts {
+        dict set changed $part 1
     }
     dict incr counts sky130_fd_sc_hd__a222oi_1
 }
