@@ -29,8 +29,8 @@ rcx = "build/eco/kit/rules.openrcx.sky130A.min.calibre"
 # FROZEN DESIGN
 [frozen]
 start = "build/pnr/11_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the ECO keeps the outline and the pins of the frozen layout; cells are swapped, resized and added, so logic and placement change"
+keep = ["ports", "pins", "pin_order", "outline", "logic"]
+reason = "the ECO keeps the ports, pins, pin order, outline and logic of the frozen layout: banned gates and delay cells go to another drive or length of their family and repair adds buffers, so only sizes and buffers change, while placement and wiring change around them; an a222oi_1 rebuild would change the logic, and its cells would go under except, but the frozen netlist holds none"
 
 [[mode]]
 name = "func"
