@@ -1,8 +1,8 @@
 Release 1.0 (run 18)
 ====================
 
-``make signoff SIGNOFF_FLAGS=--release`` in ``/work/release``, a clean clone of commit 1878a50
-placed beside the project's checkout, so that ``lock`` compared the locked limits and ``record``
+``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 1878a50, placed as a sibling
+folder of the project's checkout, so that ``lock`` compared the locked limits and ``record``
 compared the figures of runs 14 and 17. Make rebuilt synthesis, equivalence, both layouts with
 their GDS and hand-off views, and ran the project's scripts and both sign-offs. The final DEFs
 are byte-identical to those of runs 14 and 16 (sha256 b50e03e2... for the frozen layout and
