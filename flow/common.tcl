@@ -108,9 +108,11 @@ proc read_constraints {} {
     set unconstrained [sta::redirect_string_end]
     # Behind the tree the timer also lists input ports that reach nothing (unused bits of a bus),
     # which have no path to time.
+    # Spare flops have their clock pins tied, so their data pins are never timed.
     set left {}
     foreach line [lrange [split [string trim $unconstrained] \n] 1 end] {
         set name [string trim $line]
+        if {[string match ${::spare_prefix}* $name]} continue
         set bterm [[ord::get_db_block] findBTerm $name]
         if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
             ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} continue

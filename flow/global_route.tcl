@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-load_corner_stage 8_repair_timing
+load_corner_stage 8_1_spare_cells
 set ::clock_tree_built 1
 read_constraints
 set block [block]

@@ -151,6 +151,25 @@ set hold_margin 0.15
 set output_hold_cell sky130_fd_sc_hd__dlygate4sd3_1
 set output_hold_cells 4                  ;# at most, at each output
 
+# SPARE CELLS
+# One group holds what the largest likely fix takes: two register bits, their next-state and
+# reset logic, a decode term, an enable or select, an inverted sense and a repeater. None is
+# of a master that the kit update bans.
+set spare_group {
+    sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__sdfxtp_1
+    sky130_fd_sc_hd__mux2_2 sky130_fd_sc_hd__mux2_2
+    sky130_fd_sc_hd__xor2_2 sky130_fd_sc_hd__xnor2_2
+    sky130_fd_sc_hd__nand3_2 sky130_fd_sc_hd__a21oi_2 sky130_fd_sc_hd__o21ai_2
+    sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__nor2_2
+    sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__inv_2
+}
+set spare_tie sky130_fd_sc_hd__conb_1
+set spare_prefix spare_g
+set spare_cells_per_group 1500           ;# placed logic cells for each group, before any for reach
+set spare_reach 250.0                    ;# um, Manhattan, from any logic cell to its nearest group
+set spare_bin 20.0                       ;# um, logic cells are counted in bins of this size
+set spare_clearance 10.0                 ;# um kept between groups, and from macro halos and blockages
+
 # GLOBAL ROUTE
 # Lower layers lose the most capacity to pin access and the rails.
 set layer_adjustments {met1 0.3 met2 0.25 met3 0.1 met4 0.05}

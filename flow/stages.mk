@@ -30,7 +30,7 @@ define input_sums
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: pnr-force floorplan power-grid scan-swap global-place scan-stitch detail-place placed-image \
+.PHONY: pnr-force floorplan power-grid scan-swap global-place scan-stitch spare-cells detail-place placed-image \
 	layout-place check-floorplan check-floorplan-selftest clock-tree repair-timing global-route detail-route \
 	finish extract gds routed-image views layout-final signoff-inputs clock-report \
 	clock-report-selftest
@@ -136,8 +136,17 @@ $(PNR_OUT)/8_repair_timing.odb: $(PNR_OUT)/hash/repair_timing.sha
 
 repair-timing: $(PNR_OUT)/8_repair_timing.odb
 
+# SPARE CELLS
+$(PNR_OUT)/hash/spare_cells.sha: flow/spare_cells.tcl $(FLOW_COMMON) $(PNR_OUT)/8_repair_timing.odb pnr-force
+	$(input_sums)
+
+$(PNR_OUT)/8_1_spare_cells.odb: $(PNR_OUT)/hash/spare_cells.sha
+	$(call pnr_stage,spare_cells)
+
+spare-cells: $(PNR_OUT)/8_1_spare_cells.odb
+
 # GLOBAL ROUTE
-$(PNR_OUT)/hash/global_route.sha: flow/global_route.tcl $(FLOW_COMMON) $(PNR_OUT)/8_repair_timing.odb $(PNR_SDC) pnr-force
+$(PNR_OUT)/hash/global_route.sha: flow/global_route.tcl $(FLOW_COMMON) $(PNR_OUT)/8_1_spare_cells.odb $(PNR_SDC) pnr-force
 	$(input_sums)
 
 $(PNR_OUT)/9_global_route.odb: $(PNR_OUT)/hash/global_route.sha
@@ -325,7 +334,8 @@ reset-sim-selftest: scripts/reset_x_tb.sv $(PNR_OUT)/11_final.odb
 	@grep -q '^UNKNOWN cls_ready' $(SIM_OUT)/unknown_d.log || { tail -20 $(SIM_OUT)/unknown_d.log; exit 1; }
 	@echo "reset selftest: the unknown register failed the check, as it must"
 
-FLOW_SIGNOFF_TARGETS := signoff-inputs layout-final clock-report scan-sim scan-sim-selftest reset-sim reset-sim-selftest sram-margin
+FLOW_SIGNOFF_TARGETS := signoff-inputs layout-final clock-report scan-sim scan-sim-selftest reset-sim reset-sim-selftest sram-margin \
+	spare-report spare-report-selftest spare-image
 
 # SRAM READ MARGIN
 # Slack of each SRAM read port's worst path at ss, and the clock-to-output the macro could have

@@ -417,8 +417,10 @@ foreach line $chain_lines {
 result [expr {[lsort -integer [dict keys $chains]] eq [lsort -integer [dict keys $target_chain_clocks]]}] chains \
     "[dict size $chains] chains in the list"
 
+# Spare flops stay out of the chains, their scan pins tied low with the rest.
 set scan_flops {}
 foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]]} continue
     if {[$inst findITerm SCD] ne "NULL"} {
         dict set scan_flops [plain [$inst getName]] $inst
     }
@@ -487,9 +489,14 @@ set port_loads [llength [$enable_net getITerms]]
 set inverted 0
 set stray 0
 set leaves 0
+set spare_sce 0
 foreach inst [$block getInsts] {
     set pin [$inst findITerm SCE]
     if {$pin eq "NULL"} continue
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+        incr spare_sce
+        continue
+    }
     incr leaves
     set net [$pin getNet]
     set inversions 0
@@ -511,7 +518,7 @@ foreach inst [$block getInsts] {
     }
 }
 result [expr {$port_loads <= $scan_enable_fanout && !$stray && !$inverted && $leaves}] "scan enable" \
-    "$leaves enable pins, port drives $port_loads, $stray not reached through buffers, $inverted inverted"
+    "$leaves enable pins, port drives $port_loads, $stray not reached through buffers, $inverted inverted, $spare_sce spare flops tied apart"
 
 # FEED POINTS
 # The sign-off configuration's supply sources are the met5 strap ends that the grid stage found.
