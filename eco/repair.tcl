@@ -97,7 +97,9 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_iterations 100
 detailed_route -output_drc $report_dir/eco_repair_drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -verbose 1
+set pads [block_tie_pads]
 layout_hook layout_routed_repair $setup_margin $eco_hold_margin $rc_max_rules $min_routing_layer $max_routing_layer
+free_tie_pads $pads
 check_antennas
 
 set file [open $report_dir/eco_repair.rpt w]

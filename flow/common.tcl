@@ -200,3 +200,26 @@ proc scan_twin {master_name} {
     }
     return ${prefix}s$base
 }
+
+# The legalizer pads movable tie cells alone. The sites beside a spare's fixed tie cell are
+# blocked while it runs, so that no cell is moved against it (conb_1 beside some cells breaks
+# npc.2).
+proc block_tie_pads {} {
+    set block [block]
+    set blockages {}
+    set pad [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+    foreach inst [$block getInsts] {
+        if {![string match ${::spare_prefix}*_tie* [$inst getName]]} continue
+        set box [$inst getBBox]
+        lappend blockages [odb::dbBlockage_create $block [expr {[$box xMin] - $pad}] [$box yMin] [$box xMin] [$box yMax]]
+        lappend blockages [odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $pad}] [$box yMax]]
+    }
+    return $blockages
+}
+
+proc free_tie_pads {blockages} {
+    foreach blockage $blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+

@@ -20,7 +20,9 @@ detailed_route -output_drc $report_dir/detail_route_drc.rpt -bottom_routing_laye
 
 # ROUTED REPAIR
 # On extracted wires at maximum RC, where the tool has a repair of its own for routed designs
+set pads [block_tie_pads]
 layout_hook layout_routed_repair $setup_margin $hold_margin $rc_max_rules $min_routing_layer $max_routing_layer
+free_tie_pads $pads
 check_antennas
 
 save_stage 10_detail_route

@@ -17,7 +17,9 @@ global_route -congestion_iterations 100 -congestion_report_file $report_dir/cong
 # ANTENNAS
 repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set pads [block_tie_pads]
 detailed_placement
+free_tie_pads $pads
 check_placement -verbose
 check_antennas
 
