@@ -66,7 +66,7 @@ def main():
     sizes = macro_sizes(arguments.lef)
     changed = [line.strip() for line in open(arguments.changed) if line.strip()]
     for name, component in design["components"].items():
-        kind = eco_report.cell_class(component)
+        kind = eco_report.cell_class(name, component)
         if component.x is None or kind in ("fill", "tap", "decap"):
             continue
         x, y = to_pixel(component.x, component.y)

@@ -151,4 +151,4 @@ eco-reset-sim: scripts/reset_x_tb.sv $(ECO_OUT)/eco_final.odb
 	@grep '^RESET X PASS' $(ECO_SIM_OUT)/reset_x.log
 
 ECO_SIGNOFF_TARGETS := eco-kit-check eco-impact eco-gds eco-views eco-clock-report eco-report eco-report-selftest eco-picture \
-	eco-scan-sim eco-reset-sim
+	eco-scan-sim eco-reset-sim eco-spare-report

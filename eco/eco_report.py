@@ -13,6 +13,7 @@ SECTIONS = {"VIAS", "STYLES", "NONDEFAULTRULES", "REGIONS", "COMPONENTS", "PINS"
             "BLOCKAGES", "SLOTS", "FILLS", "SPECIALNETS", "NETS", "SCANCHAINS", "GROUPS",
             "PROPERTYDEFINITIONS", "BEGINEXT"}
 TOP_ROWS = 12
+SPARE_PREFIX = "spare_g"  # spare cells and their ties, counted apart from the logic
 
 Component = collections.namedtuple("Component", "master status x y orientation source")
 
@@ -144,7 +145,7 @@ def add_component(design, statement, path, line):
 
 
 # CELL CLASSES
-def cell_class(component):
+def cell_class(name, component):
     master = component.master
     if master.startswith(MACRO_PREFIX):
         return "macro"
@@ -158,13 +159,15 @@ def cell_class(component):
     # Any other cell that the DEF marks as physical only is counted with the fill.
     if component.source == "DIST":
         return "fill"
+    if name.startswith(SPARE_PREFIX):
+        return "spare"
     return "logic"
 
 
 def classify(design):
     groups = collections.defaultdict(dict)
     for name, component in design["components"].items():
-        groups[cell_class(component)][name] = component
+        groups[cell_class(name, component)][name] = component
     return groups
 
 
@@ -230,7 +233,8 @@ def build_report(eco, frozen, banned):
             ("fill", lambda groups: len(groups["fill"])),
             ("tap", lambda groups: len(groups["tap"])),
             ("decap", lambda groups: len(groups["decap"])),
-            ("without fill, tap and decap", lambda groups: len(groups["logic"])),
+            ("spare cells and ties", lambda groups: len(groups["spare"])),
+            ("without fill, tap, decap and spares", lambda groups: len(groups["logic"])),
             ("macros", lambda groups: len(groups["macro"]))]
     for label, count in rows:
         lines.append(f"{label:<34}{count(eco_groups):>9}{count(frozen_groups):>9}")
@@ -260,13 +264,13 @@ def build_report(eco, frozen, banned):
     base = len(frozen_cells)
     changed_names.extend(sorted(added + resized + retyped))
 
-    lines.append("CHANGED STANDARD CELLS (by instance name, fill, tap and decap apart)")
+    lines.append("CHANGED STANDARD CELLS (by instance name, fill, tap, decap and spares apart)")
     lines.append(f"{'added':<34}{len(added):>9}")
     lines.append(f"{'removed':<34}{len(removed):>9}")
     lines.append(f"{'resized (same cell, other drive)':<34}{len(resized):>9}")
     lines.append(f"{'retyped (other cell)':<34}{len(retyped):>9}")
     lines.append(f"{'changed':<34}{changed:>9}")
-    lines.append(f"{'base (frozen standard cells)':<34}{base:>9}")
+    lines.append(f"{'base (frozen standard cells)':<34}{base:>9}  (spares apart)")
     if base:
         share = 100.0 * changed / base
         lines.append(f"changed share: {share:.2f}% (limit {SHARE_LIMIT:g}%)")
@@ -291,6 +295,33 @@ def build_report(eco, frozen, banned):
         for (kind, masters), count in sorted(changes.items(), key=lambda item: (-item[1], item[0]))[:TOP_ROWS]:
             lines.append(f"{count:>7}  {kind:<8} {masters}")
         lines.append("")
+
+    # The ECO must leave every spare as the frozen layout has it, for a later metal-only fix.
+    lines.append("SPARE CELLS")
+    eco_spares, frozen_spares = eco_groups["spare"], frozen_groups["spare"]
+    spare_changes = collections.Counter()
+    for name, old in frozen_spares.items():
+        new = eco_spares.get(name)
+        if new is None:
+            spare_changes["removed"] += 1
+        elif new.master != old.master:
+            spare_changes["other master"] += 1
+        elif not same_place(new, eco_units, old, frozen_units):
+            spare_changes["moved"] += 1
+    spare_changes["added"] = sum(1 for name in eco_spares if name not in frozen_spares)
+    spare_masters = collections.Counter(component.master for component in eco_spares.values())
+    lines.append(f"{'spare cells and ties':<34}{len(eco_spares):>9}{len(frozen_spares):>9}")
+    for master, count in sorted(spare_masters.items()):
+        lines.append(f"  {master:<32}{count:>9}{sum(1 for c in frozen_spares.values() if c.master == master):>9}")
+    for kind in ("added", "removed", "other master", "moved"):
+        lines.append(f"{'spares ' + kind:<34}{spare_changes[kind]:>9}")
+    changed_spares = sum(spare_changes.values())
+    if changed_spares:
+        failures.append(f"{changed_spares} spare cells changed")
+    banned_spares = sum(spare_masters[master] for master in banned)
+    if banned_spares:
+        failures.append(f"{banned_spares} spare cells of a banned master")
+    lines.append("")
 
     lines.append("SRAM PLACEMENT (origin in um)")
     eco_macros, frozen_macros = eco_groups["macro"], frozen_groups["macro"]

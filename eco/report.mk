@@ -52,7 +52,7 @@ eco-report-selftest:
 	  /^ *COMPONENTS / { $$2 += buffers; print; inside = 1; \
 	    for (i = 0; i < buffers; i++) printf "    - eco_selftest_buffer_%d sky130_fd_sc_hd__buf_2 + PLACED ( %d 10880 ) N ;\n", i, 14720 + 460 * i; next } \
 	  /^ *END COMPONENTS/ { inside = 0 } \
-	  inside && $$1 == "-" && moved < moves && !($$3 in list) && $$3 !~ /__(fill|tap|decap)|^sky130_sram_/ && !/SOURCE DIST/ { \
+	  inside && $$1 == "-" && moved < moves && $$2 !~ /^spare_g/ && !($$3 in list) && $$3 !~ /__(fill|tap|decap)|^sky130_sram_/ && !/SOURCE DIST/ { \
 	    for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 460; moved++; break } } \
 	  inside && $$1 == "-" && ($$3 in list) { if (!($$3 in swap)) { print "no legal stand-in for " $$3 > "/dev/stderr"; failed = 1; exit 1 } \
 	    $$3 = swap[$$3] } \
@@ -79,6 +79,13 @@ eco-report-selftest:
 	  $(ECO_SELFTEST_DIR)/legal.def > $(ECO_SELFTEST_DIR)/sram_turned.def; \
 	$(call eco_selftest_fail,sram_turned,$(ECO_SELFTEST_DIR)/sram_turned.def,SRAM $$sram turned)
 
+	@# One spare cell moved a site east, which a metal-only fix could no longer use as placed.
+	@spare=$$(awk '$$1 == "-" && $$2 ~ /^spare_g/ && $$3 !~ /conb/ { print $$2; exit }' $(ECO_SELFTEST_DIR)/legal.def); \
+	test -n "$$spare" || { echo "no spare cell in the passing case"; exit 1; }; \
+	awk -v spare="$$spare" '$$1 == "-" && $$2 == spare { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 460; break } } { print }' \
+	  $(ECO_SELFTEST_DIR)/legal.def > $(ECO_SELFTEST_DIR)/spare_moved.def; \
+	$(call eco_selftest_fail,spare_moved,$(ECO_SELFTEST_DIR)/spare_moved.def,1 spare cells changed)
+
 	@# Every tenth standard cell retyped, over the 8% share.
 	@awk '/^ *COMPONENTS /{ inside = 1 } /^ *END COMPONENTS/{ inside = 0 } \
 	  inside && $$1 == "-" && $$3 !~ /__(fill|tap|decap)|^sky130_sram_/ && !/SOURCE DIST/ && ++count % 10 == 0 { $$3 = $$3 "_retyped" } { print }' \
@@ -95,6 +102,6 @@ eco-report-selftest:
 	@rm -f $(ECO_SELFTEST_DIR)/absent.def; \
 	$(call eco_selftest_fail,absent,$(ECO_SELFTEST_DIR)/absent.def,cannot read)
 
-	@rm -f $(ECO_SELFTEST_DIR)/sram_moved.def $(ECO_SELFTEST_DIR)/sram_turned.def $(ECO_SELFTEST_DIR)/share.def \
+	@rm -f $(ECO_SELFTEST_DIR)/sram_moved.def $(ECO_SELFTEST_DIR)/sram_turned.def $(ECO_SELFTEST_DIR)/share.def $(ECO_SELFTEST_DIR)/spare_moved.def \
 	  $(ECO_SELFTEST_DIR)/no_components.def $(ECO_SELFTEST_DIR)/unparsed.def
 	@echo "eco report selftest: every bad case failed for its reason, as it must"

@@ -30,6 +30,22 @@ add_global_connection -net $ground_net -pin_pattern {^vssd1$}
 # Fill goes back in at the end, so fillers are no part of the change.
 remove_fillers
 
+# SPARE CELLS
+# The DEF carries no dont-touch setting, so the spares, their ties and tie nets get it again, and
+# repair leaves them for a later metal-only fix.
+set spares 0
+foreach inst [$block getInsts] {
+    if {![string match ${spare_prefix}* [$inst getName]]} continue
+    incr spares
+    $inst setDoNotTouch 1
+}
+foreach net [$block getNets] {
+    if {[string match ${spare_prefix}* [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+lappend report "$spares spare cells and ties kept as placed"
+
 # START STATE
 set start {}
 foreach inst [$block getInsts] {
@@ -73,7 +89,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set pads [block_tie_pads]
 detailed_placement
+free_tie_pads $pads
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

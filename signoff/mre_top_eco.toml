@@ -194,9 +194,9 @@ sources.VGND = [
 # FEED POINTS END
 
 # ECO TARGETS
-# Changed standard cells against the 64,950 of the frozen layout without fill and taps, as the
-# project's ECO report counts them
+# Changed standard cells against the 64,894 of the frozen layout without fill, taps and spares,
+# as the project's ECO report counts them
 [[goal]]
 figure = "eco_changed_share"
-value = "(cells_added + cells_removed + cells_resized) / 64950"
+value = "(cells_added + cells_removed + cells_resized) / 64894"
 max = 0.08
