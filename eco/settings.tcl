@@ -43,3 +43,7 @@ set impact_dir build/eco/impact
 # 1,266 buffers, although hold was +0.164 ns at ff before it. A margin just under zero repairs
 # only real misses, so the ECO changes what the kit update needs.
 set eco_hold_margin -0.001
+
+# SCAN ENABLE TREE
+# ns at ss on the extracted frozen wires, kept under the 0.5 ns limit for what rerouting adds
+set eco_scan_enable_slew 0.45

@@ -59,9 +59,62 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_iterations 100
 global_route -start_incremental
 
+set changed {}
+
+# SCAN ENABLE TREE
+# The frozen flow repairs the enable tree with its case analysis lifted, before routing. Under the
+# updated capacitance three clock-gate enable pins reached 0.507 ns of slew at ss against the
+# 0.5 ns limit, so the tree's drivers are sized up within their family, on the frozen wires
+# extracted by the updated rules, until their loads are under eco_scan_enable_slew. This comes
+# first, while the wires are still those of the frozen layout.
+extract_parasitics -ext_model_file $rc_max_rules
+write_spef $out_dir/eco_swap_$slow_corner.spef
+read_spef -corner $slow_corner $out_dir/eco_swap_$slow_corner.spef
+unset_case_analysis [get_ports $scan_enable_port]
+proc load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {[llength $pin]} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+set enable_sized 0
+set nets [list [[$block findBTerm $scan_enable_port] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(.*__(?:clk)?(?:buf|inv)_)([0-9]+)$} [[$inst getMaster] getName] -> family size]} continue
+        set output [lindex [lmap other [$inst getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }] 0]
+        if {$output eq "" || [$output getNet] eq "NULL"} continue
+        lappend nets [$output getNet]
+        while {[load_slew [$output getNet]] > $eco_scan_enable_slew} {
+            set larger {}
+            foreach candidate {2 4 6 8 12 16} {
+                if {$candidate > $size && [$db findMaster $family$candidate] ne "NULL" && "$family$candidate" ni $banned_cells} {
+                    set larger $candidate
+                    break
+                }
+            }
+            if {$larger eq ""} break
+            $inst swapMaster [$db findMaster $family$larger]
+            set size $larger
+            dict set changed [$inst getName] 1
+            incr enable_sized
+        }
+    }
+}
+set_case_analysis 0 [get_ports $scan_enable_port]
+lappend report "$enable_sized scan enable drivers sized up for slew"
+
 # BANNED CELLS
 # Same function and pins at the next drive, so the master is swapped in place.
-set changed {}
 set counts {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
