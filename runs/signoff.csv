@@ -1,32 +1,32 @@
 name,figure,value
 mre_top,bench_cycles_per_copy,3
 mre_top,bench_first_copy_cycles,11
-mre_top,cell_area_um2,641089
+mre_top,cell_area_um2,660979
 mre_top,core_area_um2,5.59262e+06
 mre_top,die_area_um2,5.7132e+06
 mre_top,excepted_endpoints,4
 mre_top,exceptions,6
-mre_top,hold_slack_ns,0.155298
+mre_top,hold_slack_ns,0.147013
 mre_top,max_delays_ns,5
 mre_top,period_ns,12.207
-mre_top,power_mw,96.6599
-mre_top,setup_slack_ns,1.50267
+mre_top,power_mw,96.6434
+mre_top,setup_slack_ns,1.51926
 mre_top,synth_cells,37261
 mre_top,timed_endpoints,52740
-mre_top,wire_length_um,3.70189e+06
+mre_top,wire_length_um,3.71689e+06
 mre_top_eco,bench_cycles_per_copy,3
 mre_top_eco,bench_first_copy_cycles,11
-mre_top_eco,cell_area_um2,641515
+mre_top_eco,cell_area_um2,661418
 mre_top_eco,core_area_um2,5.59262e+06
 mre_top_eco,die_area_um2,5.7132e+06
-mre_top_eco,eco_changed_share,0.0021709
+mre_top_eco,eco_changed_share,0.00201868
 mre_top_eco,excepted_endpoints,4
 mre_top_eco,exceptions,6
-mre_top_eco,hold_slack_ns,0.154539
+mre_top_eco,hold_slack_ns,0.147983
 mre_top_eco,max_delays_ns,5
 mre_top_eco,period_ns,12.207
-mre_top_eco,power_mw,97.2379
-mre_top_eco,setup_slack_ns,1.34188
+mre_top_eco,power_mw,97.2281
+mre_top_eco,setup_slack_ns,1.36305
 mre_top_eco,synth_cells,37261
 mre_top_eco,timed_endpoints,52740
-mre_top_eco,wire_length_um,3.70302e+06
+mre_top_eco,wire_length_um,3.71818e+06
