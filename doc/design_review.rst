@@ -3,8 +3,9 @@ Sangro-MRE design review
 
 The plan was reviewed before design work by engineers who had no part in it, working concrete
 cases through it, and it was then fixed as listed below. Rows R2-1 to R2-4 come from a second
-review of the fixed plan, and rows R3-1 to R3-6 from a reading of the design as signed off at RTL
-freeze, before the kit-update ECO.
+review of the fixed plan, rows R3-1 to R3-7 from a reading of the design as signed off at RTL
+freeze, before the kit-update ECO, and rows R4-1 to R4-4 from a reading of release 1.0 as a
+hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -257,3 +258,34 @@ freeze, before the kit-update ECO.
        the second reset edge clears the flag and everything it feeds.
      - ``mre_tb +test=credits``; sign-off ``mutants``
      - arbiter mutant caught, 29 of 30 and 19 of 20 (run 14); two left, no port shows them
+   * - R4-1
+     - The layout has no spare cells, so any fix found after tape-out needs new base layers.
+     - serious
+     - 109 groups of 16 spares (flops, muxes, xor and xnor, nand, nor, and-or-invert, inverters,
+       a buffer), each row with its own tie cell, placed after timing repair by density and a
+       250 um reach, kept with dont-touch, none of a banned master. The ECO leaves them as placed.
+     - ``make spare-report`` and its selftest on the final layout, ``make eco-spare-report``, the
+       ECO report's spare section; both sign-offs with ``--release``
+     - passes, largest distance 228.4 um (run 19, run 20)
+   * - R4-2
+     - The ECO's sign-off keeps ports, pins, pin order and outline but not logic, so it cannot show
+       that the ECO changed only sizes and buffers.
+     - minor
+     - ``logic`` is kept. A later netlist that needs the ``a222oi_1`` rebuild lists its cells under
+       ``except`` with the reason.
+     - sign-off ``frozen`` of ``mre_top_eco``
+     - passes on release 1.0's ECO (5 of 5) and in runs 19 and 20
+   * - R4-3
+     - The ``a222oi_1`` rebuild of the ECO's swap stage has never run.
+     - minor
+     - The rebuild is one procedure, used by the swap stage and by a test that rebuilds three
+       ``a222oi_1`` of a small case and proves the result equivalent to the case. The selftest
+       rebuilds with an ``a21o`` in place of the ``a21oi`` and must be shown a difference.
+     - ``make eco-rebuild-test eco-rebuild-selftest`` (CI)
+     - passes, equivalent at 4 outputs; the wrong rebuild differs at 3
+   * - R4-4
+     - The release record names its clone by a folder of the build machine.
+     - minor
+     - Run records name a clone by its commit and by where it stood beside the checkout.
+     - ``runs/release.rst``
+     - fixed

@@ -85,6 +85,13 @@ path through them is an estimate. The ECO design holds none of the banned master
 ``dlygate4sd1_1`` and ``dlymetal6s2s_1``. The ECO keeps the outline, the pins and their order,
 and the SRAM placement of the frozen design, so one floorplan slot serves both.
 
+Both layouts carry 109 groups of spare cells for a later metal-only fix: 1,744 spares and 327
+tie cells, named ``spare_g<group>_u<cell>`` and ``spare_g<group>_tie<row>``, with their inputs
+tied low through the tie cells and their outputs open. They have no function, so they appear in
+the netlists without driving anything. A chip-level flow must keep them as placed (they carry
+dont-touch in the block's database but not in its DEF) and must not count them as unused logic
+to remove.
+
 Port budgets
 ------------
 

@@ -788,6 +788,99 @@ Besides the half-cycle reads, the known critical paths are the header bus, which
 the per-group copy registers, and the arbiter with the 64-way output mux, which is handled by the
 registered grant.
 
+Spare cells
+-----------
+
+The layout carries groups of spare cells in the base layers, so that a functional fix found after
+the base masks are made can be wired on metal alone. A spare group holds what the largest likely
+fix of this block needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Likely fix
+     - Spares it takes
+   * - A register bit (a status or counter bit, a delayed flag)
+     - ``sdfxtp_1`` for the bit, a ``nor2_2`` or ``a21oi_2`` for its synchronous reset
+   * - A counter or compare bit
+     - ``xor2_2`` or ``xnor2_2`` with a ``nand2_2`` for the carry
+   * - A decode term
+     - ``nand2_2``, ``nand3_2``, ``nor2_2``, ``o21ai_2``
+   * - An enable or a mux select
+     - ``mux2_2``, which also holds a register whose enable is new
+   * - An inverted sense
+     - ``inv_2``
+   * - A longer wire to reach the fix
+     - ``buf_4``
+
+Each group has two of ``sdfxtp_1``, ``mux2_2``, ``nand2_2``, ``nor2_2`` and ``inv_2``, and one of
+``xor2_2``, ``xnor2_2``, ``nand3_2``, ``a21oi_2``, ``o21ai_2`` and ``buf_4``, 16 cells in all. The
+gates are of drive 2 so that they can drive the longer wires of a metal fix, and none is of the
+seven masters that the kit update bans. A group stands in three rows and is 28.5 um wide, or up
+to 57 um where it has to fill the gaps between placed cells. The packed width fits the 40 um that
+the halos leave in a channel between two SRAMs, where the pin logic of the memories sits. Each
+row has its own ``conb_1`` tie cell with two free sites on each side, and every input of the
+row's spares is tied low to it. Outputs are left open.
+
+Count and placement
+~~~~~~~~~~~~~~~~~~~
+
+``flow/spare_cells.tcl`` places the groups after timing repair, when every logic cell is in place
+(port buffers, the clock tree and the repair buffers included), and only on sites that no cell
+occupies, so nothing placed before it moves. The standard-cell area is found by query: the rows,
+the SRAMs with their 10 um halos, and the placement blockages. The soft blockages over the
+channels are used only where no other spot lies within reach. The count is derived in two steps:
+
+- one group per 1,500 logic cells, placed by a k-means of the logic cells' positions, so that the
+  dense spine gets groups in proportion to its logic (41 groups for 60,521 cells)
+- then a group at the logic farthest from any group, until every logic cell lies within 250 um
+  (Manhattan) of a group (68 more, mostly along the die edges and in the SRAM channels, where
+  port buffers and the memories' pin logic stand apart from the spine)
+
+This gives 109 groups, 1,744 spare cells and 327 tie cells (run 19). That is 2.9% of the logic
+cells, above the usual 1 to 2%, because the reach and not the count sets most groups: the logic
+of this block is spread thin along a 2.7 mm die, and the 41 groups that the density alone asks
+for are 1.1%. The spares and ties take 20,321 um2, which raises the utilization at the floorplan
+from 44.95% to 45.31% of the core. The outline, pins and SRAM places are those of release 1.0.
+
+Reach
+~~~~~
+
+``make spare-report`` measures, on the final layout, the distance from every placed logic cell to
+the nearest unused spare of each kind. On run 19 the largest is 228.4 um (to a ``buf_4``), 212.6
+to 223.5 um for the other kinds, and at least 99.7% of the logic cells lie within 200 um and 56%
+within 100 um of every kind. A fix that reroutes a net through a spare adds two wires of up to
+about 230 um on met2 to met4, about 45 fF each. At ss a drive-1 source then takes 0.53 ns and
+the spare ``nand2_2`` 0.57 ns, about 0.9 ns more than the direct connection (estimate from the ss
+Liberty with a lumped load). That is 7% of the 12.207 ns period, and the frozen design's worst
+setup slack at ss is +1.5 ns, so a fix fits on almost any path, and on paths near the limit it
+takes the spares of the nearest group. A drive-1 source at the full distance reaches about
+0.6 ns of slew, over the 0.5 ns limit. Such a fix takes its signal from a stronger cell on the
+same net, or from the spare ``buf_4``, within 100 um of most cells.
+
+Spare flops in a fix
+~~~~~~~~~~~~~~~~~~~~
+
+A spare ``sdfxtp_1`` has ``D``, ``SCD``, ``SCE`` and ``CLK`` tied low. A fix cuts the ``CLK`` tie on
+metal and joins the pin to the nearest leaf net of the ``clk`` tree (a ``clknet_*`` net that drives
+registers next to the group), whose arrival then moves by a few picoseconds for one more pin.
+Every register of the design is cleared synchronously (see Resets), so a spare register takes
+the core's synchronized reset as data: its ``D`` comes from a spare ``nor2_2`` or ``a21oi_2`` that
+gates the next state with the reset net of the nearest register of the same unit. The spares do
+not join the scan chains, so the chains, their order and the shift test stay as signed off. A fix
+may stitch its register into a chain on metal (``SCD`` from a chain's flop, ``SCE`` from the
+``scan_en`` tree), which changes that chain's length and its test patterns; otherwise the new
+bit is not scanned.
+
+Kept as placed
+~~~~~~~~~~~~~~
+
+The spare cells, tie cells and tie nets carry dont-touch and stand FIRM, so that repair, sizing
+and the legalizer leave them alone. They are placed after the clock tree and scan are built, so
+neither reaches them. The legalizer pads only movable tie cells, so the sites beside each spare
+tie cell are blocked whenever a later step legalizes. The ECO reads the frozen DEF, which carries
+no dont-touch, and sets it again on every spare before any change.
+
 Kit update by ECO
 -----------------
 
@@ -800,8 +893,11 @@ banned cells and reroutes incrementally. It keeps the outline, pins and SRAM pla
 changes at most 8% of the standard-cell instances.
 
 ``a222oi`` has no other drive strength in the library, so each ``a222oi_1`` is rebuilt as an
-``a22o`` driving an ``a21oi``. The ECO's frozen table therefore keeps pins and outline but not
-logic. The count of banned instances in the netlist is reported from the first synthesis on, to
+``a22o`` driving an ``a21oi``. The frozen netlist holds no ``a222oi_1``, and the ECO otherwise only
+resizes, changes delay cells within their family and adds buffers, so the ECO's frozen table
+keeps ports, pins, pin order, outline and logic. If a later netlist needs the rebuild, its cells
+are listed under ``except`` with the reason. The rebuild itself is tested on a small case in
+``tests/cases`` and proved equivalent in CI (``make eco-rebuild-test``). The count of banned instances in the netlist is reported from the first synthesis on, to
 watch the 8% share early. ``mre_top_eco`` signs the ECO off with the same limits.
 
 Updated views
@@ -858,7 +954,8 @@ saving a database and a DEF:
 
 ``make eco-report`` then compares the ECO's DEF with the frozen one: banned instances by master,
 changed standard cells (added, removed, resized, retyped) as a share of the frozen design's
-standard cells without fill and taps, and each SRAM's origin and orientation. Its selftest fails
+standard cells without fill, taps and spares, the spares apart (any added, removed, resized or
+moved spare fails), and each SRAM's origin and orientation. Its selftest fails
 on the frozen DEF, which still holds the banned cells, and on a moved or turned SRAM.
 
 Verification plan

@@ -202,11 +202,25 @@ design area with macros after routing.
      - 0
      - 641,089 / 641,515 cells
      - release 1.0
+   * - 19
+     - 85c83e1
+     - spare cells, ``make signoff SIGNOFF_FLAGS=--record`` in the checkout: ``mre_top`` SIGNOFF
+       PASS, ``mre_top_eco`` failed ``electrical`` (three enable pins at 0.507 ns), fixed in
+       eca9387 and passed by ``--only`` runs
+     - +1.519 / +1.362
+     - 0
+     - +0.147 / +0.148
+     - 70
+     - 0
+     - 660,979 / 661,406 cells
+     - spares
 
 The records are in this folder: ``queue_count.rst``, ``placement.rst``, ``clock_tree.rst``,
 ``first_signoff.rst``, ``signoff.rst`` (run 10), ``signoff_4x3.rst`` (runs 12 to 14), ``eco.rst``
-(runs 15 to 17) and ``release.rst`` (run 18). ``signoff.csv`` holds the figures that runs 14
-and 17 wrote with ``signoff run --record``, one configuration each, which the sign-off's
-``record`` check compared in run 18. The pictures ``placed.png`` and ``routed.png`` are from run 14,
-and ``eco_changed.png``, the ECO layout with its changed instances marked, from run 16. Run 18
-rebuilt the layouts of runs 14 and 16 bit for bit.
+(runs 15 to 17), ``release.rst`` (run 18), ``spares.rst`` (run 19) and ``release_1_1.rst``
+(run 20). ``signoff.csv`` holds the figures that run 19 wrote with ``signoff run --record``
+(the ECO's renewed after the enable fix), which the sign-off's ``record`` check compared in
+run 20. Release 1.0's figures, written by runs 14 and 17 and compared in run 18, stay in that
+file's history at commit 1878a50. ``placed.png`` is from run 14, and detailed placement is
+unchanged since. ``routed.png``, ``spares.png`` (the spare groups highlighted and numbered) and
+``eco_changed.png`` (the ECO layout with its changed instances marked) are from run 19.
