@@ -605,7 +605,8 @@ the detailed router clears them with no violation. 52 of them lie in one patch a
 1,700 um and y = 600 um to 900 um, at the east side of the spine opposite Q1, 38 on vertical and
 16 on horizontal edges. The nets there are the refill data from Q1's read port (``ring_read``),
 which fan out to the head buffers of 45 queues, crossing the queue control and the clock leaves
-of the densest part of the spine.
+of the densest part of the spine. With the spare cells of release 1.1 and their tie nets the
+count is 70 (run 19), still none over the real capacity.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -848,7 +849,7 @@ Reach
 
 ``make spare-report`` measures, on the final layout, the distance from every placed logic cell to
 the nearest unused spare of each kind. On run 19 the largest is 228.4 um (to a ``buf_4``), 212.6
-to 223.5 um for the other kinds, and at least 99.7% of the logic cells lie within 200 um and 56%
+to 223.5 um for the other kinds, and at least 99.7% of the logic cells lie within 200 um and 55.9%
 within 100 um of every kind. A fix that reroutes a net through a spare adds two wires of up to
 about 230 um on met2 to met4, about 45 fF each. At ss a drive-1 source then takes 0.53 ns and
 the spare ``nand2_2`` 0.57 ns, about 0.9 ns more than the direct connection (estimate from the ss
@@ -897,7 +898,8 @@ changes at most 8% of the standard-cell instances.
 resizes, changes delay cells within their family and adds buffers, so the ECO's frozen table
 keeps ports, pins, pin order, outline and logic. If a later netlist needs the rebuild, its cells
 are listed under ``except`` with the reason. The rebuild itself is tested on a small case in
-``tests/cases`` and proved equivalent in CI (``make eco-rebuild-test``). The count of banned instances in the netlist is reported from the first synthesis on, to
+``tests/cases`` and proved equivalent in CI (``make eco-rebuild-test``). The count of banned
+instances in the netlist is reported from the first synthesis on, to
 watch the 8% share early. ``mre_top_eco`` signs the ECO off with the same limits.
 
 Updated views
@@ -936,7 +938,10 @@ saving a database and a DEF:
      - The frozen layout timed under the updated views at ss, tt and ff in both modes, the clock
        report at ss and ff, and the banned instances by master
    * - ``eco-swap``
-     - Each banned gate takes the next drive in place (``a2111oi_2``, ``o2111ai_2``, ``a32oi_2``,
+     - The spares get their dont-touch again, and the ``scan_en`` tree's drivers are sized up
+       where the frozen wires, extracted by the updated rules, give their loads over 0.45 ns at
+       ss (the frozen flow keeps that tree from later repair). Each banned gate takes the next
+       drive in place (``a2111oi_2``, ``o2111ai_2``, ``a32oi_2``,
        ``o32ai_2``), each delay cell the next longer cell of its family (``dlygate4sd2_1``,
        ``dlymetal6s4s_1``), which keeps hold. Fill is removed, unchanged cells are locked around
        legalization, and only nets on changed or moved pins lose their wires before an

@@ -214,6 +214,17 @@ design area with macros after routing.
      - 0
      - 660,979 / 661,406 cells
      - spares
+   * - 20
+     - fa5aa76
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone beside the checkout, both
+       configurations
+     - +1.519 / +1.363
+     - 0
+     - +0.147 / +0.148
+     - 70
+     - 0
+     - 660,979 / 661,418 cells
+     - release 1.1
 
 The records are in this folder: ``queue_count.rst``, ``placement.rst``, ``clock_tree.rst``,
 ``first_signoff.rst``, ``signoff.rst`` (run 10), ``signoff_4x3.rst`` (runs 12 to 14), ``eco.rst``
