@@ -130,7 +130,8 @@ hand-off.
      - Rebuilt as ``a22o`` driving ``a21oi``, logic left out of the frozen table, banned count
        reported from the first synthesis.
      - ECO run report of banned instances and changed share
-     - banned count reported from the first synthesis, 135 at 45 queues; ECO not run
+     - banned count reported from the first synthesis, 135 at 45 queues; since R4-2 logic is
+       kept in the frozen table, as the netlist holds no ``a222oi_1``
    * - DR-16
      - About 193 wires in a 50 um south edge channel.
      - minor
