@@ -11,6 +11,10 @@ counters over AXI4-Lite on a clock of half the core frequency.
 This document states everything that is visible at the ports and registers. The parameter
 ``NUM_QUEUES`` (default 32, legal 24 to 48) sets the number of output queues.
 
+Two revisions exist. Revision 01 is the block as first made. Revision 02 is the same block with a
+change made on metal layers alone: a drop flag in ``STATUS`` and the revision number in ``ID``.
+Everything else is common to both.
+
 Clocks and ports
 ----------------
 
@@ -380,8 +384,8 @@ Byte addresses on the AXI4-Lite port. Bits 1:0 of an address are ignored.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4D524501
-     - Block identifier and version
+     - 0x4D5245rr
+     - Block identifier and revision rr: 0x4D524501 in revision 01, 0x4D524502 in revision 02
    * - 0x0004
      - ``CONFIG``
      - RO
@@ -394,9 +398,10 @@ Byte addresses on the AXI4-Lite port. Bits 1:0 of an address are ignored.
      - Bit 0 ``ENABLE``: accept descriptors. Other bits read 0.
    * - 0x000C
      - ``STATUS``
-     - RO
+     - RO (01), RW (02)
      - 
-     - Bit 0 link up, bit 1 idle (no descriptor, copy or queued word held)
+     - Bit 0 link up, bit 1 idle (no descriptor, copy or queued word held). Revision 02: bit 2
+       ``DROP_SEEN``, write one to clear, reset 0. Other bits read 0.
    * - 0x0010
      - ``PKT_COUNT``
      - RO
@@ -446,6 +451,32 @@ Byte addresses on the AXI4-Lite port. Bits 1:0 of an address are ignored.
 Counters are 32 bits, wrap, and clear with the core reset. Registers other than ``ID`` and
 ``CONFIG`` clear with the core reset.
 
+Drop flag (revision 02)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``DROP_SEEN`` tells software that a drop counter has moved since the flag was last cleared.
+
+* It is set at the clock edge at which ``PKT_DROP``, ``MEMBER_DROP`` or ``CREDIT_DROP`` advances,
+  so a read that returns it set is never older than the count.
+* A write to ``STATUS`` with ``s_axi_wstrb`` = 0xF and bit 2 set clears it at the edge at which the
+  core executes the write, ahead of the write response. If a drop is counted at that same edge,
+  the flag stays set. The write answers OKAY, and its other bits are ignored.
+* A write to ``STATUS`` with bit 2 clear answers OKAY and changes nothing. A write with other
+  strobes answers SLVERR and changes nothing.
+* Reads of ``STATUS`` or of any other register leave it as it is, so a poll for link-up or idle
+  never loses it.
+* The core reset clears it. The AXI-side reset leaves it as it is.
+
+Software watches for drops as follows:
+
+1. Write 0x4 to ``STATUS``.
+2. Read ``PKT_DROP``, ``MEMBER_DROP`` and ``CREDIT_DROP``.
+3. Later, read ``STATUS``. If ``DROP_SEEN`` is set, go back to step 1.
+
+A drop counted after step 1 sets the flag again, so none is missed between the clear and the
+reads. An AXI-side reset can discard the response of the clear while the core still performs it,
+so after an AXI-side reset software starts again at step 1.
+
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
@@ -459,7 +490,8 @@ fails returns zero data.
 SLVERR is returned for:
 
 * an address outside the map
-* a write to ``ID``, ``CONFIG``, ``STATUS`` or a counter (nothing is written)
+* a write to ``ID``, ``CONFIG`` or a counter, and in revision 01 a write to ``STATUS`` (nothing
+  is written)
 * a write with ``s_axi_wstrb`` other than 0xF (nothing is written)
 * a high-word write to the list or template that does not match the held low word (see below)
 * an access handed to the core that the core reset cancels (a cancelled write may or may not
@@ -514,6 +546,11 @@ Where requests meet
      - Dropped or ignored and counted, see Replication and Credit rules.
    * - Queue without room for a copy
      - The replication pipeline waits, so later packets wait too.
+   * - Drop counted at the edge of a ``DROP_SEEN`` clear (revision 02)
+     - The counter advances and the flag stays set.
+   * - AXI-side reset while a clear of ``DROP_SEEN`` is in the core (revision 02)
+     - The core performs the clear and the response is discarded. Software clears and reads the
+       counters again.
 
 Resets
 ------
@@ -533,14 +570,14 @@ synchronizers are bypassed.
      - Seen at the ports
    * - ``rst_n`` alone
      - Ingress FIFO, walker, copies in flight, queues and head buffers, credits, counters,
-       ``CTRL``, the held low word, ``sch_link_up``. Tables keep their contents.
+       ``CTRL``, ``DROP_SEEN``, the held low word, ``sch_link_up``. Tables keep their contents.
      - ``cls_ready``, ``sch_valid`` and ``sch_link_up`` are low. The AXI side sees the core reset
        within one ``axi_clk`` cycle, holds ``s_axi_awready``, ``s_axi_wready`` and
        ``s_axi_arready`` low until one ``axi_clk`` cycle after the core leaves reset, and answers
        an access already handed to the core with SLVERR. A write whose address or data was
        accepted but not yet handed to the core waits and completes normally after the reset.
    * - ``axi_rst_n`` alone
-     - AXI state machines and holding registers
+     - AXI state machines and holding registers. ``DROP_SEEN`` keeps its value.
      - All AXI ready and valid outputs are low. A table access already handed to the core
        completes there and its response is discarded. The engine keeps running.
 
