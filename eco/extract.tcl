@@ -1,7 +1,8 @@
 source flow/common.tcl
 source eco/settings.tcl
 
-load_corner_stage eco_final
+set stage [expr {[info exists ::env(PNR_FINAL_STAGE)] ? $::env(PNR_FINAL_STAGE) : "eco_final"}]
+load_corner_stage $stage
 set ::clock_tree_built 1
 read_constraints
 source eco/settings.tcl
@@ -17,7 +18,7 @@ foreach corner [list $slow_corner $fast_corner] {
 }
 
 # REPORT
-set summary $report_dir/eco_extract.rpt
+set summary $report_dir/${stage}_extract.rpt
 set file [open $summary w]
 foreach corner [list $slow_corner $fast_corner] {
     puts $file [format "%s setup WNS %.3f ns, hold WNS %.3f ns" $corner \
@@ -32,7 +33,7 @@ set file [open $summary a]
 puts $file "with the scan enable free:"
 close $file
 report_check_types -max_slew -max_capacitance >> $summary
-set paths $report_dir/eco_extract_paths.rpt
+set paths $report_dir/${stage}_extract_paths.rpt
 report_checks -path_delay max -group_path_count $report_path_count -endpoint_path_count 1 -format end > $paths
 report_checks -path_delay min -group_path_count $report_path_count -endpoint_path_count 1 -format end >> $paths
 foreach corner [list $slow_corner $fast_corner] {

@@ -17,7 +17,7 @@ read_db $out_dir/$stage.odb
 set ::clock_tree_built 1
 read_constraints
 set spef $out_dir/mre_top_$corner.spef
-if {[file exists $spef] && $stage in {11_final eco_final}} {
+if {[file exists $spef] && $stage in {11_final eco_final fix_final}} {
     read_spef $spef
     set parasitics extracted
 } else {

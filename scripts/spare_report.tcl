@@ -374,6 +374,17 @@ dict for {group insts} $unused {
 set low_count [llength [concat {*}[dict values $low_nets]]]
 lappend lines "" "tied inputs $tied, on $low_count low nets"
 lappend lines "used spares [llength $used]"
+set use_counts {}
+foreach group $found {
+    dict for {index inst} [members $spare_cells $group] {
+        dict incr use_counts [[$inst getMaster] getName]
+    }
+}
+lappend lines [format "  %-28s %6s %6s" master used unused]
+foreach master [lsort [dict keys $use_counts]] {
+    set count [llength [lmap entry $used { expr {[[[lindex $entry 0] getMaster] getName] eq $master ? 1 : [continue]} }]]
+    lappend lines [format "  %-28s %6d %6d" $master $count [expr {[dict get $use_counts $master] - $count}]]
+}
 foreach entry $used {
     lassign $entry inst driven
     lappend lines [format "  %-16s %-28s drives %s" [$inst getName] [[$inst getMaster] getName] [join $driven " "]]
@@ -507,41 +518,55 @@ proc farthest_cell {logic_bins spares bin limit} {
     list $far $far_cell $far_spare $beyond [expr {100.0 * $near / max($total, 1)}] [expr {100.0 * $middle / max($total, 1)}]
 }
 
-set kinds {}
-dict for {group insts} $unused {
-    foreach inst $insts {
-        if {![$inst isPlaced]} continue
-        set box [$inst getBBox]
-        dict lappend kinds [[$inst getMaster] getName] \
-            [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName]
-    }
+# On a fix's layout the reach is judged over every placed spare, used or not, because the base
+# layers are made, and the reach that the unused ones leave is given as figures.
+set reach_sets unused
+if {[info exists ::env(SPARE_REACH)] && $::env(SPARE_REACH) eq "placed"} {
+    set reach_sets {placed unused}
 }
-lappend lines "" "farthest placed logic cell from the nearest unused spare of each master,\
-    Manhattan between centres, limit [format %.0f $spare_reach] um, with the logic cells beyond it"
-lappend lines "and the share of logic cells within 0.4 and 0.8 of the limit"
-lappend lines [format "%-28s %6s %8s %7s %6s %6s  %-16s %s" master unused um beyond 0.4 0.8 spare "logic cell"]
-set overall -1
-foreach master [lsort -unique $spare_group] {
-    if {![dict exists $kinds $master]} {
-        fail "no unused placed spare $master"
-        continue
+foreach reach_set $reach_sets {
+    set judged [expr {$reach_set eq [lindex $reach_sets 0]}]
+    set kinds {}
+    foreach group $found {
+        foreach inst [dict values [members $spare_cells $group]] {
+            if {!([$inst isPlaced] && ($reach_set eq "placed" || $inst in [members $unused $group]))} continue
+            set box [$inst getBBox]
+            dict lappend kinds [[$inst getMaster] getName] \
+                [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName]
+        }
     }
-    set spares [dict get $kinds $master]
-    lassign [farthest_cell $logic_bins $spares $bin [dbu $spare_reach]] far cell spare beyond near middle
-    set far [microns $far]
-    lappend lines [format "%-28s %6d %8.1f %7d %5.1f%% %5.1f%%  %-16s %s" $master [expr {[llength $spares] / 3}] $far \
-        $beyond $near $middle $spare $cell]
-    if {$far > $spare_reach} {
-        fail [format "reach of %s %.1f um over %.0f um, %d logic cells beyond it, farthest %s" \
-            $master $far $spare_reach $beyond $cell]
+    lappend lines "" "farthest placed logic cell from the nearest $reach_set spare of each master,\
+        Manhattan between centres, limit [format %.0f $spare_reach] um, with the logic cells beyond it\
+        [expr {$judged ? "" : "(figures, not judged)"}]"
+    lappend lines "and the share of logic cells within 0.4 and 0.8 of the limit"
+    lappend lines [format "%-28s %6s %8s %7s %6s %6s  %-16s %s" master $reach_set um beyond 0.4 0.8 spare "logic cell"]
+    set overall -1
+    foreach master [lsort -unique $spare_group] {
+        if {![dict exists $kinds $master]} {
+            if {$judged} {
+                fail "no $reach_set placed spare $master"
+            } else {
+                lappend lines "no $reach_set spare $master"
+            }
+            continue
+        }
+        set spares [dict get $kinds $master]
+        lassign [farthest_cell $logic_bins $spares $bin [dbu $spare_reach]] far cell spare beyond near middle
+        set far [microns $far]
+        lappend lines [format "%-28s %6d %8.1f %7d %5.1f%% %5.1f%%  %-16s %s" $master [expr {[llength $spares] / 3}] $far \
+            $beyond $near $middle $spare $cell]
+        if {$judged && $far > $spare_reach} {
+            fail [format "reach of %s %.1f um over %.0f um, %d logic cells beyond it, farthest %s" \
+                $master $far $spare_reach $beyond $cell]
+        }
+        if {$far > $overall} {
+            set overall $far
+            set overall_line [format "overall %.1f um, %s from %s" $far $cell $spare]
+        }
     }
-    if {$far > $overall} {
-        set overall $far
-        set overall_line [format "overall %.1f um, %s from %s" $far $cell $spare]
+    if {$overall >= 0} {
+        lappend lines $overall_line
     }
-}
-if {$overall >= 0} {
-    lappend lines $overall_line
 }
 
 # VERDICT
