@@ -163,3 +163,31 @@ fix-report: eco/fix_report.py $(FIX_PNR)/fix_final.odb $(FIX_REPORT_LEFS)
 
 fix-report-selftest: eco/fix_report.py $(FIX_PNR)/fix_final.odb $(FIX_REPORT_LEFS)
 	@$(FIX_REPORT) --selftest $(FIX_PNR)/reports/selftest $(ECO_OUT)/eco_final.def $(FIX_REPORT_DEF) $(PNR_OUT)/11_final.def
+
+# PICTURE
+# The fix's area with the used spares and their nets highlighted; the GUI runs off screen.
+$(FIX_PNR)/fix.png: eco/fix_image.tcl flow/settings.tcl eco/settings.tcl $(FIX_PNR)/fix_final.odb
+	@PNR_OUT=$(FIX_PNR) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -exit eco/fix_image.tcl \
+	  > $(FIX_PNR)/logs/fix_image.log 2>&1 || { tail -20 $(FIX_PNR)/logs/fix_image.log; exit 1; }
+	@test -s $@
+
+.PHONY: fix-picture
+fix-picture: $(FIX_PNR)/fix.png
+
+FIX_SIGNOFF_TARGETS := fix-synth fix-gds fix-views fix-clock-report fix-scan-sim fix-reset-sim fix-spare-report fix-eco-report \
+	fix-report fix-report-selftest fix-picture fix-mutants fix-mutants-selftest
+
+# MUTANTS OF THE PATCH
+# Mutants of the RTL lines that eco/fix.patch adds, each run on the fix's bench until a run fails.
+# The selftest must see survivors with the bench's flag checks taken out.
+FIX_MUTANTS_OUT := build/fix/mutants
+FIX_MUTANTS = $(PYTHON3) eco/fix_mutants.py --sim "$(GATE_SIM) --top mre_tb $(RTL_SIM_MODELS)" \
+	--runs 'drops,axi_reset,core_reset,latency,*' --jobs $(THREADS)
+
+.PHONY: fix-mutants fix-mutants-selftest
+
+fix-mutants:
+	$(FIX_MUTANTS) $(FIX_MUTANTS_OUT)/run
+
+fix-mutants-selftest:
+	$(FIX_MUTANTS) $(FIX_MUTANTS_OUT)/selftest --selftest

@@ -54,7 +54,7 @@ diff -ruN a/rtl/mre_table_port.sv b/rtl/mre_table_port.sv
        access_rdata <= register_value;
      end else if (state == TABLE) begin
        access_rdata <= table_word;
-@@ -345,6 +353,22 @@
+@@ -345,6 +353,26 @@
      end
    end
  
@@ -73,6 +73,10 @@ diff -ruN a/rtl/mre_table_port.sv b/rtl/mre_table_port.sv
 +      drop_seen <= 1'b0;
 +    end
 +  end
++
++  // The ports show neither the edge of a drop nor that of a clear, so the order is held here.
++  drop_kept : assert property (@(posedge clk) disable iff (rst !== 1'b0) (|event_pulse[4:2]) |=> drop_seen)
++    else $error("mre_table_port: a counted drop left DROP_SEEN clear");
 +
    // COUNTERS
    // Event pulses are registered first to keep the 32-bit increment in a cycle of its own.
@@ -155,7 +159,7 @@ diff -ruN a/tb/mre_ref_model.sv b/tb/mre_ref_model.sv
                continue;
              end
              seq_index = entry[28:20];
-@@ -869,8 +903,87 @@
+@@ -869,8 +903,88 @@
        held_state = 0;
        for (int q = 0; q < 64; q++)
          last_order[q] = -1;
@@ -229,8 +233,9 @@ diff -ruN a/tb/mre_ref_model.sv b/tb/mre_ref_model.sv
 +      end
 +      foreach (drops[k]) begin
 +        if (drops[k].from >= after && drops[k].counted <= from) begin
-+          flag_reason = $sformatf("a drop of kind %0d at %0d, after the clear or reset answered at %0d, was counted by %0d",
-+                                  drops[k].kind, drops[k].from, after, drops[k].counted);
++          flag_reason = $sformatf("a %s drop at %0d, after the clear or reset answered at %0d, was counted by %0d",
++                                  drops[k].kind == DROP_PACKET ? "packet" : drops[k].kind == DROP_MEMBER ? "member" : "credit",
++                                  drops[k].from, after, drops[k].counted);
 +          return 1;
 +        end
 +        if (drops[k].from <= to)
@@ -243,7 +248,7 @@ diff -ruN a/tb/mre_ref_model.sv b/tb/mre_ref_model.sv
      function void axi_reset();
        if (held_state == 1)
          held_state = 0;
-@@ -884,7 +997,9 @@
+@@ -884,7 +998,9 @@
        write_strobe = strobe;
        write_issued = now;
        write_expected = 0;
@@ -254,7 +259,7 @@ diff -ruN a/tb/mre_ref_model.sv b/tb/mre_ref_model.sv
          write_expected = 1;
        else if (strobe != 4'hF)
          write_expected = 1;
-@@ -916,6 +1031,8 @@
+@@ -916,6 +1032,8 @@
        bit written;
        bit maybe;
        write_open = 0;
@@ -263,12 +268,13 @@ diff -ruN a/tb/mre_ref_model.sv b/tb/mre_ref_model.sv
        is_high = write_target inside {TAB_LIST_HI, TAB_TMPL_HI};
        is_low = write_target inside {TAB_LIST_LO, TAB_TMPL_LO};
        table_id = (write_target == TAB_GROUP) ? TABLE_GROUP
-@@ -989,6 +1106,15 @@
+@@ -989,6 +1107,16 @@
              enable_known = 0;
            end
          end
 +        REG_STATUS: begin
-+          // a STATUS write that should have answered OKAY but did not may or may not have cleared
++          // A clear that a reset cut, or that answered SLVERR where OKAY was due, may or may not
++          // have landed.
 +          if (write_data[2] && written)
 +            flag_clear(write_issued, now);
 +          else if (write_data[2] && write_expected != 1 && outcome == 2)
@@ -279,7 +285,7 @@ diff -ruN a/tb/mre_ref_model.sv b/tb/mre_ref_model.sv
          TAB_GROUP: begin
            if (written)
              history_push(TABLE_GROUP, write_index, {32'h0, write_data}, write_issued, now);
-@@ -1077,6 +1203,8 @@
+@@ -1077,6 +1205,8 @@
        int table_id;
        bit fits;
        logic [63:0] value;
@@ -288,7 +294,7 @@ diff -ruN a/tb/mre_ref_model.sv b/tb/mre_ref_model.sv
        if (read_target == OUTSIDE) begin
          if (response !== SLVERR || data !== 32'h0)
            error($sformatf("read outside the map: response %b data %h, expected SLVERR and zero", response, data));
-@@ -1093,8 +1221,8 @@
+@@ -1093,8 +1223,8 @@
        end
        case (read_target)
          REG_ID:
@@ -299,7 +305,7 @@ diff -ruN a/tb/mre_ref_model.sv b/tb/mre_ref_model.sv
          REG_CONFIG:
            if (data[7:0] !== num_queues[7:0] || data[17:8] !== ring_depth[9:0])
              error($sformatf("CONFIG reads %h, expected %0d queues and depth %0d", data, num_queues, ring_depth));
-@@ -1108,9 +1236,24 @@
+@@ -1108,9 +1238,24 @@
              enable_known = 1;
            end
          end
@@ -394,7 +400,7 @@ diff -ruN a/tb/mre_tb.sv b/tb/mre_tb.sv
    endtask
  
    // kind: 0 group write, 1 template high word after its low word, 2 CTRL write, 3 read
-@@ -2377,6 +2390,213 @@
+@@ -2377,6 +2390,212 @@
        check_entry64(pass ? TABLE_TMPL : TABLE_LIST, index);
      end
      checkpoint("AXI reset between the halves");
@@ -548,14 +554,13 @@ diff -ruN a/tb/mre_tb.sv b/tb/mre_tb.sv
 +  endtask
 +
 +  // CLEAR AGAINST A DROP
-+  // One trial per clk edge of a window: a credit for queue 63 is offered at that edge, and a clear
-+  // is offered at a fixed edge, both counted from the same phase of the two clocks. Drops early in
-+  // the window are counted before the clear and leave the flag clear, later ones set it, and the
-+  // model requires the flag set for a drop offered after the clear's response. On this design the
-+  // first trial that leaves the flag set is the one whose drop lands on the clear's own edge. The
-+  // ports show neither the edge at which the core performs the clear nor the one at which
-+  // CREDIT_DROP advances, so the bench cannot tell that trial from its neighbours: a design in which
-+  // the clear won on that edge would move the step one trial later and still pass here.
++  // One trial per clk edge of a window: a credit for queue 63 at that edge, and a clear offered at
++  // a fixed edge, both counted from the same phase of the two clocks. Early drops are counted before
++  // the clear and leave DROP_SEEN clear, late ones set it, so the trials read clear, then set, with
++  // one step, and the model requires set wherever the drop followed the clear's response. Some trial
++  // puts the drop on the clear's own edge, where the drop must win. The ports show neither that edge
++  // nor the one at which CREDIT_DROP advances, so the bench cannot tell which trial it is, and a
++  // design in which the clear wins there only moves the step one trial later and passes.
 +  localparam int CLEAR_LEAD = 16;
 +  localparam int CLEAR_SWEEP = 40;
 +
@@ -608,7 +613,7 @@ diff -ruN a/tb/mre_tb.sv b/tb/mre_tb.sv
    endtask
  
    // DROPS AND CREDIT RULES
-@@ -2387,6 +2607,8 @@
+@@ -2387,6 +2606,8 @@
      drain_percent = 100;
      ready_percent = 100;
      cls_percent = 100;
@@ -617,7 +622,7 @@ diff -ruN a/tb/mre_tb.sv b/tb/mre_tb.sv
  
      // invalid and empty groups, members out of range, stop rules, long walks
      for (int k = 0; k < 4; k++) begin
-@@ -2429,11 +2651,27 @@
+@@ -2429,11 +2650,27 @@
        withhold[q] = 0;
      checkpoint("credits out of range");
  
@@ -647,7 +652,7 @@ diff -ruN a/tb/mre_tb.sv b/tb/mre_tb.sv
      while (manual_credits.size() > 0)
        @(posedge clk);
      wait_cycles(2);
-@@ -2491,6 +2729,9 @@
+@@ -2491,6 +2728,9 @@
        fail("descriptors accepted with ENABLE clear");
      axi_write(16'h0008, 32'h1);
      checkpoint("ENABLE");
