@@ -14,6 +14,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_ECO := signoff run signoff/mre_top_eco.toml -j $(THREADS) $(SIGNOFF_ECO_FLAGS)
+SIGNOFF_FIX_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FIX := signoff run signoff/mre_top_fix.toml -j $(THREADS) $(SIGNOFF_FIX_FLAGS)
 
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN) $(1) 2>/dev/null)
 RTL_FILES := $(call design_list,files)
@@ -43,7 +45,8 @@ FLOW_NETLIST ?= $(PNR_OUT)/6_detail_place.v
 FLOW_CI_TARGETS ?= layout-place check-floorplan check-floorplan-selftest
 FLOW_SIGNOFF_TARGETS ?= signoff-inputs layout-final clock-report
 
-.PHONY: all synth equivalence early bench mutants ci signoff signoff-frozen signoff-eco rtl-reset-sim rtl-reset-sim-selftest FORCE
+.PHONY: all synth equivalence early bench mutants fix-bench ci signoff signoff-frozen signoff-eco signoff-fix rtl-reset-sim \
+	rtl-reset-sim-selftest FORCE
 
 all: signoff
 
@@ -91,6 +94,10 @@ bench:
 mutants: bench
 	$(SIGNOFF) --only mutants --out build/signoff-mutants
 
+# The revision 02 bench on the patched RTL
+fix-bench: fix-sources
+	$(SIGNOFF_FIX) --only lock,design,bench --out build/signoff-fix-bench
+
 early: $(FLOW_LAST_STAGE)
 	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff-early
 
@@ -129,15 +136,19 @@ rtl-reset-sim-selftest:
 	  > $(RTL_SIM_OUT)/selftest/run.log 2>&1; then echo "the four-state run passed assertions disabled by the reset alone"; exit 1; fi
 	@echo "four-state RTL selftest: $$(grep -c '^ERROR' $(RTL_SIM_OUT)/selftest/run.log) assertions failed on the old disable condition, as they must"
 
-ci: bench mutants eco-kit-check eco-kit-selftest eco-rebuild-test eco-rebuild-selftest synth $(FLOW_CI_TARGETS) equivalence early
+ci: bench mutants fix-bench fix-mutants fix-mutants-selftest eco-kit-check eco-kit-selftest eco-rebuild-test eco-rebuild-selftest synth $(FLOW_CI_TARGETS) equivalence early
 
-# The frozen design first, then the kit-update ECO on its routed database
-signoff: signoff-frozen signoff-eco
+# The frozen design first, then the kit-update ECO on its routed database, then the metal-only
+# fix on the ECO's
+signoff: signoff-frozen signoff-eco signoff-fix
 
 signoff-frozen: synth equivalence rtl-reset-sim rtl-reset-sim-selftest $(FLOW_SIGNOFF_TARGETS)
 	$(SIGNOFF) --out build/signoff-full
 
 signoff-eco: signoff-frozen $(ECO_SIGNOFF_TARGETS)
 	$(SIGNOFF_ECO) --out build/signoff-eco
+
+signoff-fix: signoff-eco $(FIX_SIGNOFF_TARGETS)
+	$(SIGNOFF_FIX) --out build/signoff-fix
 
 FORCE:
