@@ -95,7 +95,7 @@ mutants: bench
 	$(SIGNOFF) --only mutants --out build/signoff-mutants
 
 # The revision 02 bench on the patched RTL
-fix-bench: fix-sources
+fix-bench: fix-sources $(KIT_VIEW_FILES)
 	$(SIGNOFF_FIX) --only lock,design,bench --out build/signoff-fix-bench
 
 early: $(FLOW_LAST_STAGE)
