@@ -48,10 +48,11 @@ Physical
 Hand-off views
 --------------
 
-Two layouts are handed over, one for each kit. The frozen design is for the kit as installed.
-The ECO design is for the kit update, which bans seven drive-1 and delay cells and raises met1 to
-met3 capacitance by 12%. Use the ECO design's views with the updated kit, and the frozen design's
-with the original kit. ``make signoff`` builds both sets:
+Three layouts are handed over. The frozen design is for the kit as installed. The ECO design is
+for the kit update, which bans seven drive-1 and delay cells and raises met1 to met3 capacitance
+by 12%. The fix is revision 02 of the ECO design, changed on metal alone (see Revision 02). Use
+the frozen design's views with the original kit, and the ECO design's or the fix's with the
+updated kit. ``make signoff`` builds all three sets:
 
 .. list-table::
    :header-rows: 1
@@ -59,24 +60,35 @@ with the original kit. ``make signoff`` builds both sets:
    * - View
      - Frozen design (original kit)
      - ECO design (kit update)
+     - Fix, revision 02 (kit update)
    * - GDS
      - ``build/pnr/mre_top.gds``
      - ``build/eco/pnr/mre_top.gds``
+     - ``build/fix/pnr/mre_top.gds``
+   * - DEF
+     - ``build/pnr/11_final.def``
+     - ``build/eco/pnr/eco_final.def``
+     - ``build/fix/pnr/fix_final.def``
    * - Abstract LEF (2,760 um by 2,070 um, 286 pins)
      - ``build/pnr/views/mre_top.lef``
      - ``build/eco/pnr/views/mre_top.lef``
+     - ``build/fix/pnr/views/mre_top.lef``
    * - Liberty at ss_100C_1v60 and ff_n40C_1v95
      - ``build/pnr/views/mre_top_<corner>.lib``
      - ``build/eco/pnr/views/mre_top_<corner>.lib``
+     - ``build/fix/pnr/views/mre_top_<corner>.lib``
    * - Netlist
      - ``build/pnr/11_final.v``
      - ``build/eco/pnr/eco_final.v``
+     - ``build/fix/pnr/fix_final.v``
    * - SPEF at ss and ff
      - ``build/pnr/mre_top_<corner>.spef``
      - ``build/eco/pnr/mre_top_<corner>.spef``
+     - ``build/fix/pnr/mre_top_<corner>.spef``
    * - SDC
      - ``build/pnr/mre_top.sdc``
      - ``build/eco/pnr/mre_top.sdc``
+     - ``build/fix/pnr/mre_top.sdc``
 
 Each Liberty view was written with its corner alone loaded and from constraints without the
 driving cells of the slow library. The timing views of the SRAMs are typical only, so every
@@ -91,6 +103,40 @@ tied low through the tie cells and their outputs open. They have no function, so
 the netlists without driving anything. A chip-level flow must keep them as placed (they carry
 dont-touch in the block's database but not in its DEF) and must not count them as unused logic
 to remove.
+
+Revision 02
+-----------
+
+The fix is the ECO design with two register changes made on metal alone from the spare cells.
+Software tells the revisions apart by the low byte of ``ID``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seen by software
+     - Revision 01 (frozen and ECO designs)
+     - Revision 02 (fix)
+   * - ``ID``
+     - 0x4D524501
+     - 0x4D524502
+   * - ``STATUS`` bit 2
+     - reads 0
+     - ``DROP_SEEN``: set when a drop counter advances, cleared by writing 1, by the core reset
+   * - Write to ``STATUS`` with all strobes
+     - SLVERR, nothing written
+     - OKAY, bit 2 clears the flag, other bits ignored
+
+Drivers for revision 02 clear ``DROP_SEEN`` first and then read the drop counters, and do so again
+after an AXI-side reset, as the interface specification sets out. Polls of ``STATUS`` for link-up
+or idle leave the flag alone.
+
+Physically the fix is the ECO design with 19 spare cells reconnected. Ports, pins and their
+order, the outline, every cell and its place, fill and taps are those of the ECO design, so the
+abstract LEF, the floorplan slot and the base layers are shared. The masks that change are li1
+(only the enclosures under new pin vias), mcon, met1, via, met2, via2, met3, via3 and met4. met5
+and via4 do not change. Chain 0 of the scan chains grows by one flop (the drop flag), so the
+test patterns of that chain change with it. The spare cells that the fix uses drive loads and
+are part of the function; the other 1,725 stay as spares.
 
 Port budgets
 ------------

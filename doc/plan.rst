@@ -963,6 +963,109 @@ standard cells without fill, taps and spares, the spares apart (any added, remov
 moved spare fails), and each SRAM's origin and orientation. Its selftest fails
 on the frozen DEF, which still holds the banned cells, and on a moved or turned SRAM.
 
+Metal-only fix (release 1.2)
+----------------------------
+
+After release 1.1 the base layers are taken as made. Revision 02 changes two registers on metal
+alone, from the spare cells of release 1.1: ``STATUS`` bit 2, ``DROP_SEEN`` (write one to clear),
+and ``ID`` = 0x4D524502. The interface specification gives what software sees. The fix has its own
+configuration, ``mre_top_fix``, with the bars of ``mre_top_eco``, and starts from the final routed
+database of the kit-update ECO, which is what the base masks were made from.
+
+``rtl/`` and ``tb/`` stay at revision 01, because the frozen design and its ECO are rebuilt and
+tested from them. Revision 02 is ``eco/fix.patch``, which make applies to a copy under the build
+folder (RTL, reference model and bench together). The patched RTL is synthesised with the frozen
+design's script, without scan, and that netlist is the reference of the fix's ``equiv`` check,
+with scan listed as inserted at layout as for the ECO.
+
+Logic of the fix
+~~~~~~~~~~~~~~~~
+
+Sign-off compares the fix's netlist with the patched RTL register by register, so the patch is
+written in the form that the spares can build on the existing logic. Every next-state function
+that the fix does not touch stays as synthesised. In particular the decode register of the table
+port still flags every register write other than ``CTRL``, and the execute stage excuses a full
+write to ``STATUS``, so no decode gate has to change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Revision 02
+     - Built from
+   * - ``drop_seen`` (new, a spare ``sdfxtp_1``)
+     - cleared by the core reset, else set by ``event_pulse[2]``, ``[3]`` or ``[4]``, else cleared
+       by ``EXECUTE & status_write & wdata[2]``, else held
+     - ``nor2(hold_n, reset)``, ``hold_n = a21oi(drop_seen, clear_n, drop_any)``, ``drop_any`` from
+       a ``nor2``, an ``inv`` and a ``nand2`` near the event registers
+   * - ``access_error``
+     - at ``EXECUTE``: ``execute_error & ~status_write``
+     - the existing ``a21o`` keeps its hold term, and its execute term passes a ``mux2`` that
+       selects a tied-low input with ``status_write``
+   * - ``access_rdata[2]``
+     - register value bit 2 also carries ``select_status & drop_seen``
+     - ``nand2(~terms, nand2(select_status, drop_seen))`` in place of the ``a2111o`` of register
+       terms, ahead of the ``o21ai`` that selects them against the table word
+   * - ``access_rdata[1]``
+     - also ``select_id`` (ID bit 1)
+     - the ``a221oi`` term of bit 1 passes a ``mux2`` that selects a tied-low input with
+       ``select_id``
+   * - ``access_rdata[0]``
+     - no ``select_id`` term (ID bit 0 is now 0)
+     - the ``or3`` shared by ID and ``CONFIG`` for bits 0 and 8 has its ``select_id`` pin moved onto
+       ``select_config``
+   * - ``access_rdata[8]``
+     - unchanged (ID and ``CONFIG`` bit 8 are 1)
+     - its input from that ``or3`` passes a ``mux2`` that selects ``select_id`` with ``select_id``
+
+``status_write`` is ``write & full_strobe & register_select[STATUS]``, one spare ``nand3_2`` and an
+inverter. The registered events are used because they are the terms that advance the drop
+counters, so the flag sets on the edge at which a counter moves, and a drop on the edge of a
+clear wins. The read term joins the register terms of bit 2 ahead of the register-or-table
+selection, not at the read data register, whose input also carries the half-cycle table reads.
+
+Taps and spares
+~~~~~~~~~~~~~~~
+
+``eco/fix.tcl`` finds every tap by query: the registers by their RTL names, the execute decode and
+the cut points by walking from the registers ``access_error`` and ``access_rdata[2:0]`` through the
+cells listed above (the stage stops if a cell is of another kind), and the core reset after the
+synchronizer's test mux. The core reset is taken by name there, because the clear of the nearest
+table-port register also carries the AXI-side reset. Repair left buffered copies of many of these
+nets, and each spare joins the copy of like polarity nearest to it, avoiding drive-1 drivers, so
+that a weak register output carries no long new wire. Each cell of the fix is given a tap or
+another fix cell to stand by (``eco/settings.tcl``), and takes the nearest unused spare of its
+kind.
+
+The three drop events sit next to their counters, 400 to 700 um north and east of the table
+port. Their ``buf_4`` spares and a ``nor2``, ``inv`` and ``nand2`` of the group between them make one
+``drop_any`` signal, which a further ``buf_4`` drives to the flag. A ``buf_4`` is the only spare that
+drives 400 um of wire under the 0.5 ns slew limit at ss. The stage extracts the routed nets by the
+updated rules and stops if any pin of them is over 0.45 ns at ss.
+
+Scan, clock and hold
+~~~~~~~~~~~~~~~~~~~~
+
+The block keeps full scan, so the flag is stitched on metal into a ``clk`` chain. The stage takes
+the neighbouring pair of chain flops nearest to the flag whose first flop's clock leaf is never
+gated (the leaf's drivers up to the ``clk`` port are clock buffers and inverters only). The flag's
+``SCD`` joins that flop's output, the second flop's ``SCD`` moves to the flag's output, and the flag
+takes the first flop's clock leaf and ``SCE`` net. The chain grows by one flop, and the chain list
+written by the stage drives the scan shift run. Hold is met by the choice of sources and wires:
+every new path starts at a register of the same clock, through at least two spare gates, and
+the flag shares its scan predecessor's leaf. Only spare ``buf_4`` cells or inverter pairs could add
+delay, and none was needed.
+
+Antennas and masks
+~~~~~~~~~~~~~~~~~~
+
+No diode can be added on metal, so the stage checks antennas after routing and repairs any
+violation with bridges to another layer only. The changed nets route on met1 to met4, and their
+pin vias draw li1 enclosures, so the masks that change are li1, mcon, met1, via, met2, via2, met3,
+via3 and met4. met5, via4 and every base layer stay as made. ``make fix-report`` lists the spares
+used, their distances to their taps, the nets changed, wire by layer and the masks, and fails on a
+floating spare input, an unloaded spare output or any cell added, removed, moved or retyped.
+
 Verification plan
 -----------------
 
