@@ -30,3 +30,18 @@ mre_top_eco,setup_slack_ns,1.36305
 mre_top_eco,synth_cells,37261
 mre_top_eco,timed_endpoints,52740
 mre_top_eco,wire_length_um,3.71818e+06
+mre_top_fix,bench_cycles_per_copy,3
+mre_top_fix,bench_first_copy_cycles,11
+mre_top_fix,cell_area_um2,661418
+mre_top_fix,core_area_um2,5.59262e+06
+mre_top_fix,die_area_um2,5.7132e+06
+mre_top_fix,excepted_endpoints,4
+mre_top_fix,exceptions,6
+mre_top_fix,hold_slack_ns,0.147983
+mre_top_fix,max_delays_ns,5
+mre_top_fix,period_ns,12.207
+mre_top_fix,power_mw,97.2339
+mre_top_fix,setup_slack_ns,1.36305
+mre_top_fix,synth_cells,37404
+mre_top_fix,timed_endpoints,52745
+mre_top_fix,wire_length_um,3.72078e+06
