@@ -4,8 +4,10 @@ Sangro-MRE design review
 The plan was reviewed before design work by engineers who had no part in it, working concrete
 cases through it, and it was then fixed as listed below. Rows R2-1 to R2-4 come from a second
 review of the fixed plan, rows R3-1 to R3-7 from a reading of the design as signed off at RTL
-freeze, before the kit-update ECO, and rows R4-1 to R4-4 from a reading of release 1.0 as a
-hand-off.
+freeze, before the kit-update ECO, rows R4-1 to R4-4 from a reading of release 1.0 as a
+hand-off, and rows R5-1 to R5-7 from a reading of the plan of the metal-only fix (release 1.2)
+against the requirements, the interface specification and the sign-off's frozen and equivalence
+rules.
 
 .. list-table::
    :header-rows: 1
@@ -290,3 +292,66 @@ hand-off.
      - Run records name a clone by its commit and by where it stood beside the checkout.
      - ``runs/release.rst``
      - fixed
+   * - R5-1
+     - A clear-on-read ``DROP_SEEN`` is lost to any other reader: a driver that polls ``STATUS``
+       for idle or link-up clears it, and the drop monitor's next poll reads 0.
+     - serious
+     - Write one to clear, and reads have no side effect. A write to ``STATUS`` answers OKAY in
+       revision 02.
+     - drops run: each drop kind sets the flag, a write of bit 2 clears it, writes with bit 2
+       clear, partial strobes and reads of ``STATUS`` and other registers leave it set, a drop
+       swept across the clear's edge, and the assertion that a counted drop leaves the flag
+       set; mutants of the patch (CI)
+     - passes, 44 of 44 mutants caught (runs 21 to 23)
+   * - R5-2
+     - With clear-on-read, an AXI-side reset during a ``STATUS`` read clears the flag in the core
+       and discards the response.
+     - serious
+     - Write one to clear, and the interface specification tells software to clear and read the
+       counters again after an AXI-side reset.
+     - axi_reset run: AXI-side resets at 14 offsets into a clear, the software sequence after
+       each, and the flag kept by an AXI-side reset alone
+     - passes (runs 21 to 23)
+   * - R5-3
+     - The flag register was left out of the scan chains, so the block would no longer have full
+       scan.
+     - serious
+     - The spare flop is stitched on metal into chain 0 between ``register_select[3]`` and
+       ``register_select[8]``, with ``SCE`` from their ``scan_en`` net and their never-gated clock
+       leaf.
+     - ``make fix-scan-sim`` on the fix's netlist with the chain list that the fix stage writes
+     - passes, 8 chains, chain 0 of 1,456 flops, 1,520 shift cycles (runs 22, 23)
+   * - R5-4
+     - Spares carry dont-touch on the ECO database, so the database refuses to rewire them, and
+       clearing the setting everywhere fails the spare report.
+     - serious
+     - The fix stage lifts dont-touch only from the spares it uses, the tie nets they leave and
+       the nets it joins, and sets it again before saving.
+     - the fix stage, ``make fix-spare-report``
+     - passes, 19 spares used, dont-touch on every spare, tie and tie net (runs 22, 23)
+   * - R5-5
+     - Resynthesis "with scan insertion" cannot serve as the equivalence reference, because scan
+       is stitched at layout.
+     - minor
+     - The reference is the patched RTL synthesised without scan, and scan is listed as inserted
+       at layout, as for the ECO.
+     - sign-off ``equiv`` and ``rtl`` of ``mre_top_fix``
+     - passes (runs 21 to 23)
+   * - R5-6
+     - Tap points: the clear belongs at the core's execute edge, not the AXI-side capture; the
+       read term must join ahead of the register-or-table selection, not at the read data
+       register that carries the half-cycle table reads; the nearest table-port register's clear
+       also carries the AXI-side reset.
+     - minor
+     - The clear taps the execute decode, the read term joins the register terms of bit 2 ahead
+       of their ``o21ai`` against the table word, and the core reset is taken by name after the
+       synchronizer's test mux.
+     - sign-off ``slack`` of ``mre_top_fix`` at ss, tt and ff, and the axi_reset run
+     - passes, setup +1.363 ns at ss, the fix's own cells at +5.443 ns or more (runs 21 to 23)
+   * - R5-7
+     - The bench has its twelve runs, so new runs cannot be added for the fix.
+     - minor
+     - The new cases go into the existing drops, core_reset and axi_reset runs, and the bench
+       change is part of ``eco/fix.patch``.
+     - ``make fix-bench`` (CI)
+     - passes, 12 runs

@@ -1038,8 +1038,9 @@ another fix cell to stand by (``eco/settings.tcl``), and takes the nearest unuse
 kind.
 
 The three drop events sit next to their counters, 400 to 700 um north and east of the table
-port. Their ``buf_4`` spares and a ``nor2``, ``inv`` and ``nand2`` of the group between them make one
-``drop_any`` signal, which a further ``buf_4`` drives to the flag. A ``buf_4`` is the only spare that
+port. A ``nor2``, an ``inv`` and a ``nand2`` in the group nearest the packet-drop event make one
+``drop_any`` signal of the three, the two farther events reaching that group through a ``buf_4``
+each, and a further ``buf_4`` drives ``drop_any`` to the flag. A ``buf_4`` is the only spare that
 drives 400 um of wire under the 0.5 ns slew limit at ss. The stage extracts the routed nets by the
 updated rules and stops if any pin of them is over 0.45 ns at ss.
 
@@ -1052,9 +1053,11 @@ gated (the leaf's drivers up to the ``clk`` port are clock buffers and inverters
 ``SCD`` joins that flop's output, the second flop's ``SCD`` moves to the flag's output, and the flag
 takes the first flop's clock leaf and ``SCE`` net. The chain grows by one flop, and the chain list
 written by the stage drives the scan shift run. Hold is met by the choice of sources and wires:
-every new path starts at a register of the same clock, through at least two spare gates, and
-the flag shares its scan predecessor's leaf. Only spare ``buf_4`` cells or inverter pairs could add
-delay, and none was needed.
+every new path starts at a ``clk`` register, passes at least one spare gate and a wire of tens of
+micrometres, and the flag shares its scan predecessor's clock leaf, so the scan hop from it
+needs no delay. Only spare ``buf_4`` cells or inverter pairs could add delay, and none was needed:
+the worst hold through a cell of the fix is +0.279 ns at ff, from the flag to the next flop of
+its chain (run 22).
 
 Antennas and masks
 ~~~~~~~~~~~~~~~~~~

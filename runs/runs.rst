@@ -225,13 +225,36 @@ design area with macros after routing.
      - 0
      - 660,979 / 661,418 cells
      - release 1.1
+   * - 21
+     - c403a9a
+     - first sign-off of ``mre_top_fix`` (revision 02 from 19 spares on the ECO's layout), bench
+       still being written; every check passed but ``record``, which had no row yet
+     - +1.363
+     - 0
+     - +0.148
+     - 
+     - 0
+     - 661,418 cells, none changed
+     - fix
+   * - 22
+     - 0038404
+     - ``signoff run signoff/mre_top_fix.toml --record`` in the checkout
+     - +1.363
+     - 0
+     - +0.148
+     - 
+     - 0
+     - 661,418 cells, none changed
+     - fix
 
 The records are in this folder: ``queue_count.rst``, ``placement.rst``, ``clock_tree.rst``,
 ``first_signoff.rst``, ``signoff.rst`` (run 10), ``signoff_4x3.rst`` (runs 12 to 14), ``eco.rst``
-(runs 15 to 17), ``release.rst`` (run 18), ``spares.rst`` (run 19) and ``release_1_1.rst``
-(run 20). ``signoff.csv`` holds the figures that run 19 wrote with ``signoff run --record``
+(runs 15 to 17), ``release.rst`` (run 18), ``spares.rst`` (run 19), ``release_1_1.rst``
+(run 20) and ``fix.rst`` (runs 21 and 22). ``signoff.csv`` holds the figures that run 19 wrote with ``signoff run --record``
 (the ECO's renewed after the enable fix), which the sign-off's ``record`` check compared in
 run 20. Release 1.0's figures, written by runs 14 and 17 and compared in run 18, stay in that
 file's history at commit 1878a50. ``placed.png`` is from run 14, and detailed placement is
 unchanged since. ``routed.png``, ``spares.png`` (the spare groups highlighted and numbered) and
-``eco_changed.png`` (the ECO layout with its changed instances marked) are from run 19.
+``eco_changed.png`` (the ECO layout with its changed instances marked) are from run 19, and
+``fix.png`` (the fix's area with the used spares and their nets highlighted) from run 22. The
+fix's figures in ``signoff.csv`` were written by run 22.
