@@ -150,8 +150,8 @@ expect_kind $bit1_terms {a221oi_[0-9]} "read data bit 1 counter terms"
 dict set cuts register_bit1 [$bit1_select findITerm B2]
 
 # Read data bits 0 and 8: ID and CONFIG share one or3 of (not execute, select_id, select_config).
-# Its select_id pin moves to select_config, which drops the ID term from bit 0, and every other
-# load of the or3 (bit 8) gets select_id back through a nor2 and an inverter.
+# Its select_id pin moves to select_config, which drops the ID term from bit 0, and the other
+# load of the or3 (bit 8) gets select_id back through a mux2 that selects select_id with itself.
 set shared_or {}
 foreach iterm [[dict get $taps select_id] getITerms] {
     set inst [$iterm getInst]
