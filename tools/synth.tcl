@@ -10,17 +10,31 @@ set_thread_count 4
 # The slow corner comes first, since the first library sets the units.
 read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty [lsort [glob $ram_lib_dir/sky130_sram_*.lib]]
-read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+# An updated kit brings its own technology LEF.
+if {[info exists env(SYNTH_TECH_LEF)] && $env(SYNTH_TECH_LEF) ne ""} {
+    read_lef $env(SYNTH_TECH_LEF)
+} else {
+    read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+}
 read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 read_lef [lsort [glob $kit/sky130_sram_macros/lef/sky130_sram_*_1rw1r_32x*_8.lef]]
 
 # CELLS
 # Probe and low-power cells are the kit's usual exclusions. Scan flops come in with the scan swap
 # after the floorplan, and enable flops would turn into the slower scan enable flops there.
-set_dont_use {
+set dont_use {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
     sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
 }
+# A layout on an updated kit also leaves out the masters that the update bans, one name a line.
+if {[info exists env(SYNTH_BANNED_LIST)] && $env(SYNTH_BANNED_LIST) ne ""} {
+    set banned [split [string trim [read [open $env(SYNTH_BANNED_LIST)]]] \n]
+    if {![llength $banned]} {
+        error "the banned list $env(SYNTH_BANNED_LIST) is empty"
+    }
+    set dont_use [concat $dont_use $banned]
+}
+set_dont_use $dont_use
 
 # REGISTERS
 # Registers keep their names and polarity so the sign-off RTL check and equivalence pair them.
