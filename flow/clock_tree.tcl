@@ -4,7 +4,10 @@ load_corner_stage 6_detail_place
 read_constraints
 # The builder balanced on estimates 0.9 ns under the extracted tree; where the tool can, its
 # estimates follow the slow corner's extraction rules instead.
-layout_hook layout_estimate_rules $rc_max_rules
+if {![info exists clock_estimate_rules]} {
+    set clock_estimate_rules $rc_max_rules
+}
+layout_hook layout_estimate_rules $clock_estimate_rules
 set block [block]
 set db [ord::get_db]
 

@@ -1,4 +1,11 @@
 source flow/settings.tcl
+# A variant of the design, such as a speed grade, changes some settings after the flow's own.
+proc source_variant_settings {} {
+    if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+        uplevel #0 [list source $::env(PNR_SETTINGS)]
+    }
+}
+source_variant_settings
 
 set out_dir $::env(PNR_OUT)
 set macro_dir $out_dir/macros
@@ -96,6 +103,7 @@ proc read_constraints {} {
     }
     # The SDC runs at global level and may reuse a settings name
     uplevel #0 source flow/settings.tcl
+    source_variant_settings
 
     set ::env(MIN_ROUTING_LAYER) $::min_routing_layer
     set ::env(MAX_ROUTING_LAYER) $::max_routing_layer

@@ -33,27 +33,70 @@ set tap [$db findMaster $tap_master]
 set tap_share [expr {[microns [$tap getWidth]] / (2.0 * $tap_distance)}]
 
 # CORE AND DIE
-# Solves utilization x core = cells + scan + macros + tap_share x (core - macros).
-set core_area [expr {($cell_area + $scan_area + $macro_area * (1.0 - $tap_share)) / ($core_utilization - $tap_share)}]
-lassign $core_aspect aspect_width aspect_height
-set site_width [microns [$tap getWidth]]
-set row_height [microns [$tap getHeight]]
-set core_width [expr {ceil(sqrt($core_area * $aspect_width / $aspect_height) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+# A variant that takes the slot of a released layout reads its die and core from that layout's
+# DEF: the die from DIEAREA and the core from the extent of its rows.
+proc def_outline {def_file} {
+    set file [open $def_file]
+    set die {}
+    set core {}
+    while {[gets $file line] >= 0} {
+        if {[regexp {^UNITS DISTANCE MICRONS ([0-9]+)} $line -> units]} continue
+        if {[regexp {^DIEAREA \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)} $line -> x0 y0 x1 y1]} {
+            set die [list $x0 $y0 $x1 $y1]
+            continue
+        }
+        if {[regexp {^ROW \S+ \S+ (-?[0-9]+) (-?[0-9]+) \S+ DO ([0-9]+) BY 1 STEP ([0-9]+) 0} $line -> x y count step]} {
+            set box [list $x $y [expr {$x + $count * $step}] $y]
+            if {![llength $core]} {
+                set core $box
+            } else {
+                lassign $core cx0 cy0 cx1 cy1
+                set core [list [expr {min($cx0, $x)}] [expr {min($cy0, $y)}] [expr {max($cx1, [lindex $box 2])}] [expr {max($cy1, $y)}]]
+            }
+        }
+        if {[string match "COMPONENTS *" $line]} break
+    }
+    close $file
+    if {![info exists units] || ![llength $die] || ![llength $core]} {
+        error "no units, die area or rows in $def_file"
+    }
+    return [list $units $die $core]
+}
 
-# The die is the outline that the chip sees, so it is the 4:3 rectangle, on whole micrometres of
-# height, that leaves at least the die margin around the core. The core sits in its middle, with
-# the margins rounded down to the site width and the row height.
-set die_step [expr {double($aspect_height)}]
-set die_height [expr {max($core_height + 2 * $die_margin, ($core_width + 2 * $die_margin) * $aspect_height / $aspect_width)}]
-set die_height [expr {ceil($die_height / $die_step - 1e-9) * $die_step}]
-set die_width [expr {$die_height * $aspect_width / $aspect_height}]
-set margin_x [expr {floor(($die_width - $core_width) / 2.0 / $site_width + 1e-9) * $site_width}]
-set margin_y [expr {floor(($die_height - $core_height) / 2.0 / $row_height + 1e-9) * $row_height}]
+if {[info exists outline_def]} {
+    lassign [def_outline $outline_def] units die core_rows
+    set row_height [microns [[$db findMaster $tap_master] getHeight]]
+    lassign [lmap value $die { expr {double($value) / $units} }] die_x0 die_y0 die_width die_height
+    lassign [lmap value $core_rows { expr {double($value) / $units} }] margin_x margin_y core_x1 core_top_row
+    set core_width [expr {$core_x1 - $margin_x}]
+    set core_height [expr {$core_top_row + $row_height - $margin_y}]
+    set core_area [expr {$core_width * $core_height}]
+    initialize_floorplan -site $site \
+        -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+} else {
+    # Solves utilization x core = cells + scan + macros + tap_share x (core - macros).
+    set core_area [expr {($cell_area + $scan_area + $macro_area * (1.0 - $tap_share)) / ($core_utilization - $tap_share)}]
+    lassign $core_aspect aspect_width aspect_height
+    set site_width [microns [$tap getWidth]]
+    set row_height [microns [$tap getHeight]]
+    set core_width [expr {ceil(sqrt($core_area * $aspect_width / $aspect_height) / $site_width) * $site_width}]
+    set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 
-initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+    # The die is the outline that the chip sees, so it is the 4:3 rectangle, on whole micrometres of
+    # height, that leaves at least the die margin around the core. The core sits in its middle, with
+    # the margins rounded down to the site width and the row height.
+    set die_step [expr {double($aspect_height)}]
+    set die_height [expr {max($core_height + 2 * $die_margin, ($core_width + 2 * $die_margin) * $aspect_height / $aspect_width)}]
+    set die_height [expr {ceil($die_height / $die_step - 1e-9) * $die_step}]
+    set die_width [expr {$die_height * $aspect_width / $aspect_height}]
+    set margin_x [expr {floor(($die_width - $core_width) / 2.0 / $site_width + 1e-9) * $site_width}]
+    set margin_y [expr {floor(($die_height - $core_height) / 2.0 / $row_height + 1e-9) * $row_height}]
+
+    initialize_floorplan -site $site \
+        -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+}
 source $platform_dir/make_tracks.tcl
 
 set core [$block getCoreArea]
@@ -239,19 +282,56 @@ proc port_names {pattern} {
     }
 }
 
-place_pin -pin_name clk -layer $pin_hor_layer -location [list 0 $clock_pin_offset] -force_to_die_boundary
-place_pin -pin_name axi_clk -layer $pin_ver_layer -location [list $clock_pin_offset 0] -force_to_die_boundary
+# A variant copies every signal pin of the released layout, its layer, shape and place.
+proc copy_def_pins {def_file} {
+    set block [block]
+    set tech [[ord::get_db] getTech]
+    set file [open $def_file]
+    set text [read $file]
+    close $file
+    if {![regexp {\nPINS [0-9]+ ;\n(.*?)\nEND PINS} $text -> section]} {
+        error "no PINS section in $def_file"
+    }
+    set copied 0
+    foreach entry [regexp -all -inline {\n\s*- [^;]*;} "\n$section"] {
+        if {[string match "*+ SPECIAL*" $entry]} continue
+        if {![regexp {^\s*- (\S+) } [string trim $entry] -> name] ||
+            ![regexp {\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)} $entry -> layer x0 y0 x1 y1] ||
+            ![regexp {\+ (?:FIXED|PLACED) \( (-?[0-9]+) (-?[0-9]+) \) N ;} $entry -> x y]} {
+            error "pin entry not read: [string range [string trim $entry] 0 80]"
+        }
+        set bterm [$block findBTerm [string map {\\ {}} $name]]
+        if {$bterm eq "NULL"} {
+            error "pin $name of $def_file is not a port of the netlist"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+        incr copied
+    }
+    set signal_ports [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm} }]
+    if {$copied != [llength $signal_ports]} {
+        error "$copied pins copied for [llength $signal_ports] signal ports"
+    }
+    return $copied
+}
 
-lassign $scheduler_pin_span lower upper
-set channel_bottom [microns [[[dict get $placed_macros $lower] getBBox] yMax]]
-set channel_top [microns [[[dict get $placed_macros $upper] getBBox] yMin]]
-set west_start [expr {2 * $clock_pin_offset}]
+if {[info exists outline_def]} {
+    lappend report "pins copied [copy_def_pins $outline_def]"
+} else {
+    place_pin -pin_name clk -layer $pin_hor_layer -location [list 0 $clock_pin_offset] -force_to_die_boundary
+    place_pin -pin_name axi_clk -layer $pin_ver_layer -location [list $clock_pin_offset 0] -force_to_die_boundary
 
-set_io_pin_constraint -pin_names [port_names cls_*] -region top:0-$classifier_pin_limit
-set_io_pin_constraint -pin_names [port_names sch_*] -region right:$channel_bottom-$channel_top
-set_io_pin_constraint -pin_names [concat [port_names s_axi_*] axi_rst_n] -region bottom:$west_start-$axi_pin_limit
-set_io_pin_constraint -pin_names [concat rst_n test_mode scan_en [port_names scan_*]] -region left:$west_start-$die_height
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+    lassign $scheduler_pin_span lower upper
+    set channel_bottom [microns [[[dict get $placed_macros $lower] getBBox] yMax]]
+    set channel_top [microns [[[dict get $placed_macros $upper] getBBox] yMin]]
+    set west_start [expr {2 * $clock_pin_offset}]
+
+    set_io_pin_constraint -pin_names [port_names cls_*] -region top:0-$classifier_pin_limit
+    set_io_pin_constraint -pin_names [port_names sch_*] -region right:$channel_bottom-$channel_top
+    set_io_pin_constraint -pin_names [concat [port_names s_axi_*] axi_rst_n] -region bottom:$west_start-$axi_pin_limit
+    set_io_pin_constraint -pin_names [concat rst_n test_mode scan_en [port_names scan_*]] -region left:$west_start-$die_height
+    place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+}
 
 # Pins stay where they are from here on
 foreach bterm [$block getBTerms] {

@@ -1,4 +1,7 @@
 source flow/settings.tcl
+if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
+    source $::env(PNR_SETTINGS)
+}
 
 set out_dir $::env(PNR_OUT)
 read_lef $tech_lef

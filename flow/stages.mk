@@ -7,9 +7,12 @@ OPENROAD ?= openroad
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MASTERS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_COPIES := $(foreach master,$(SRAM_MASTERS),$(PNR_OUT)/macros/$(master).lef $(PNR_OUT)/macros/$(master).lib)
-FLOW_COMMON := flow/settings.tcl flow/common.tcl $(PNR_HOOKS)
+# A variant of the design names a settings file of its own, and the files that it reads.
+PNR_SETTINGS ?=
+PNR_SETTINGS_INPUTS ?=
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(PNR_HOOKS) $(PNR_SETTINGS) $(PNR_SETTINGS_INPUTS)
 
-pnr_environment = PNR_OUT=$(PNR_OUT) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_HOOKS=$(PNR_HOOKS)
+pnr_environment = PNR_OUT=$(PNR_OUT) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_HOOKS=$(PNR_HOOKS) PNR_SETTINGS=$(PNR_SETTINGS)
 
 define pnr_stage
 	@mkdir -p $(PNR_OUT)/logs
@@ -185,11 +188,12 @@ extract: $(PNR_OUT)/mre_top.sdc
 # A run-time copy of the platform's layer table, which finds the LEFs by these paths.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 PYTHON3 ?= python3
+PNR_TECH_LEF ?= $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 GDS_CELLS := $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(foreach master,$(SRAM_MASTERS),$(SRAM_VIEWS)/gds/$(master).gds)
 
-$(PNR_OUT)/gds/mre_top.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(SRAM_COPIES)
+$(PNR_OUT)/gds/mre_top.lyt: $(PLATFORM_DIR)/sky130hd.lyt $(SRAM_COPIES) $(PNR_TECH_LEF)
 	@mkdir -p $(dir $@)
-	sed 's#<lef-files>merged.lef</lef-files>#$(foreach lef,$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(abspath $(filter %.lef,$(SRAM_COPIES))),<lef-files>$(lef)</lef-files>)#' $< > $@
+	sed 's#<lef-files>merged.lef</lef-files>#$(foreach lef,$(abspath $(PNR_TECH_LEF)) $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(abspath $(filter %.lef,$(SRAM_COPIES))),<lef-files>$(lef)</lef-files>)#' $< > $@
 	test $$(grep -o '<lef-files>' $@ | wc -l) -eq 4
 
 $(PNR_OUT)/mre_top.gds: flow/gds_merge.py $(PNR_OUT)/gds/mre_top.lyt $(PNR_OUT)/11_final.odb $(GDS_CELLS)

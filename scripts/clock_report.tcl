@@ -5,7 +5,8 @@ set stage $::env(PNR_CLOCK_STAGE)
 set insertion_limit 3.5
 set insertion_aim 3.2
 set skew_limit 0.7
-set port_limit 0.3
+# A variant's settings may hold port registers to a window of its own period.
+set port_limit [expr {[info exists clock_port_window] ? $clock_port_window : 0.3}]
 set sram_limit 0.3
 set axi_limit 0.2
 
