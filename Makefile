@@ -16,6 +16,8 @@ SIGNOFF_ECO_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_ECO := signoff run signoff/mre_top_eco.toml -j $(THREADS) $(SIGNOFF_ECO_FLAGS)
 SIGNOFF_FIX_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_FIX := signoff run signoff/mre_top_fix.toml -j $(THREADS) $(SIGNOFF_FIX_FLAGS)
+SIGNOFF_FAST_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FAST := signoff run signoff/mre_top_fast.toml -j $(THREADS) $(SIGNOFF_FAST_FLAGS)
 
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN) $(1) 2>/dev/null)
 RTL_FILES := $(call design_list,files)
@@ -36,6 +38,7 @@ RAM_LIBS := $(RAM_LIB_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
 -include tests/tests.mk
 -include flow/spare.mk
 -include eco/fix.mk
+-include fast/fast.mk
 
 # FLOW HAND-OVER
 # flow/stages.mk may set these first.
@@ -45,7 +48,7 @@ FLOW_NETLIST ?= $(PNR_OUT)/6_detail_place.v
 FLOW_CI_TARGETS ?= layout-place check-floorplan check-floorplan-selftest
 FLOW_SIGNOFF_TARGETS ?= signoff-inputs layout-final clock-report
 
-.PHONY: all synth equivalence early bench mutants fix-bench ci signoff signoff-frozen signoff-eco signoff-fix rtl-reset-sim \
+.PHONY: all synth equivalence early bench mutants fix-bench ci signoff signoff-frozen signoff-eco signoff-fix signoff-fast rtl-reset-sim \
 	rtl-reset-sim-selftest FORCE
 
 all: signoff
@@ -136,11 +139,11 @@ rtl-reset-sim-selftest:
 	  > $(RTL_SIM_OUT)/selftest/run.log 2>&1; then echo "the four-state run passed assertions disabled by the reset alone"; exit 1; fi
 	@echo "four-state RTL selftest: $$(grep -c '^ERROR' $(RTL_SIM_OUT)/selftest/run.log) assertions failed on the old disable condition, as they must"
 
-ci: bench mutants fix-bench fix-mutants fix-mutants-selftest eco-kit-check eco-kit-selftest eco-rebuild-test eco-rebuild-selftest synth $(FLOW_CI_TARGETS) equivalence early
+ci: bench mutants fix-bench fix-mutants fix-mutants-selftest fast-bench eco-kit-check eco-kit-selftest eco-rebuild-test eco-rebuild-selftest synth $(FLOW_CI_TARGETS) equivalence early
 
 # The frozen design first, then the kit-update ECO on its routed database, then the metal-only
-# fix on the ECO's
-signoff: signoff-frozen signoff-eco signoff-fix
+# fix on the ECO's, and the speed grade in the ECO's slot
+signoff: signoff-frozen signoff-eco signoff-fix signoff-fast
 
 signoff-frozen: synth equivalence rtl-reset-sim rtl-reset-sim-selftest $(FLOW_SIGNOFF_TARGETS)
 	$(SIGNOFF) --out build/signoff-full
@@ -150,5 +153,8 @@ signoff-eco: signoff-frozen $(ECO_SIGNOFF_TARGETS)
 
 signoff-fix: signoff-eco $(FIX_SIGNOFF_TARGETS)
 	$(SIGNOFF_FIX) --out build/signoff-fix
+
+signoff-fast: signoff-fix $(FAST_SIGNOFF_TARGETS)
+	$(SIGNOFF_FAST) --out build/signoff-fast
 
 FORCE:

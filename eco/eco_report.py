@@ -201,7 +201,7 @@ def read_banned(path):
 
 
 # REPORT
-def build_report(eco, frozen, banned):
+def build_report(eco, frozen, banned, new_layout=False):
     lines = []
     failures = []
     eco_units, frozen_units = eco["units"], frozen["units"]
@@ -273,8 +273,11 @@ def build_report(eco, frozen, banned):
     lines.append(f"{'base (frozen standard cells)':<34}{base:>9}  (spares apart)")
     if base:
         share = 100.0 * changed / base
-        lines.append(f"changed share: {share:.2f}% (limit {SHARE_LIMIT:g}%)")
-        if share > SHARE_LIMIT:
+        if new_layout:
+            lines.append(f"changed share: {share:.2f}% (a new layout: information)")
+        else:
+            lines.append(f"changed share: {share:.2f}% (limit {SHARE_LIMIT:g}%)")
+        if share > SHARE_LIMIT and not new_layout:
             failures.append(f"changed share {share:.2f}% over {SHARE_LIMIT:g}%")
     else:
         lines.append("changed share: no base")
@@ -316,7 +319,9 @@ def build_report(eco, frozen, banned):
     for kind in ("added", "removed", "other master", "moved"):
         lines.append(f"{'spares ' + kind:<34}{spare_changes[kind]:>9}")
     changed_spares = sum(spare_changes.values())
-    if changed_spares:
+    if new_layout:
+        lines.append("spare changes: a new layout places its own groups (information)")
+    elif changed_spares:
         failures.append(f"{changed_spares} spare cells changed")
     banned_spares = sum(spare_masters[master] for master in banned)
     if banned_spares:
@@ -354,7 +359,7 @@ def build_report(eco, frozen, banned):
             result = "turned"
         else:
             result = "moved and turned"
-        if result != "same":
+        if result != "same" and not new_layout:
             failures.append(f"SRAM {name} {result}")
         lines.append(f"{name:<{width}}{places[0]:<25}{places[1]:<25}{result}")
     lines.append("")
@@ -373,6 +378,8 @@ def build_report(eco, frozen, banned):
                  f"{pin_result}")
     if pin_result != "same":
         failures.append("pins differ")
+    if new_layout:
+        lines.append("SRAM places: a new layout places its macros anew (information)")
     lines.append("")
     return lines, failures
 
@@ -385,6 +392,9 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the ECO's DEF with the frozen DEF.")
     parser.add_argument("--banned", required=True, help="banned masters, one a line")
     parser.add_argument("--report", default="build/eco/report/eco_report.rpt")
+    parser.add_argument("--new-layout", action="store_true",
+                        help="a layout made anew in the frozen design's slot: only banned cells, spares' masters, "
+                             "die and pins are judged")
     parser.add_argument("eco_def")
     parser.add_argument("frozen_def")
     arguments = parser.parse_args()
@@ -393,7 +403,7 @@ def main():
         banned = read_banned(arguments.banned)
         eco = read_def(arguments.eco_def)
         frozen = read_def(arguments.frozen_def)
-        lines, failures = build_report(eco, frozen, banned)
+        lines, failures = build_report(eco, frozen, banned, arguments.new_layout)
     except DefError as error:
         lines, failures = [str(error), ""], [str(error)]
     lines[:0] = [f"{'ECO DEF':<13}{arguments.eco_def}", f"{'Frozen DEF':<13}{arguments.frozen_def}",
