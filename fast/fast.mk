@@ -73,8 +73,9 @@ $(FAST_OUTLINE): $(ECO_OUT)/eco_final.odb
 
 # LAYOUT
 # The frozen flow's stages, run by make on the grade's folder, netlist, constraints and settings.
+# The spare report adds its figures for the register block and the AXI port.
 FAST_SETTINGS := fast/settings.tcl
-FAST_LAYOUT = PNR_SETTINGS=$(FAST_SETTINGS) PNR_CHECK_SIGNOFF=signoff/mre_top_fast.toml $(MAKE) --no-print-directory PNR_OUT=$(FAST_PNR) PNR_NETLIST=$(FAST_NETLIST) \
+FAST_LAYOUT = PNR_SETTINGS=$(FAST_SETTINGS) PNR_CHECK_SIGNOFF=signoff/mre_top_fast.toml SPARE_UNITS="u_table_port u_axi" $(MAKE) --no-print-directory PNR_OUT=$(FAST_PNR) PNR_NETLIST=$(FAST_NETLIST) \
 	PNR_SDC=$(FAST_SDC) PNR_SETTINGS=$(FAST_SETTINGS) PNR_TECH_LEF=$(KIT_VIEWS)/sky130_fd_sc_hd.tlef \
 	PNR_SETTINGS_INPUTS="$(FAST_OUTLINE) $(KIT_VIEW_FILES)" FAST_LAYOUT_RUN=1
 

@@ -569,6 +569,66 @@ foreach reach_set $reach_sets {
     }
 }
 
+# UNITS
+# Figures only: how the unused spares cover the logic cells of the units named, where a fix to
+# registers is likely to draw its spares.
+if {[info exists ::env(SPARE_UNITS)] && $::env(SPARE_UNITS) ne ""} {
+    set group_centres {}
+    foreach group $found {
+        set xs {}
+        set ys {}
+        foreach inst [dict values [members $spare_cells $group]] {
+            set box [$inst getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {[llength $xs]} {
+            dict set group_centres $group [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+        }
+    }
+    foreach unit $::env(SPARE_UNITS) {
+        set unit_bins {}
+        set unit_cells {}
+        dict for {key cells} $logic_bins {
+            foreach {x y cell} $cells {
+                if {[string match ${unit}.* $cell]} {
+                    dict lappend unit_bins $key $x $y $cell
+                    lappend unit_cells $x $y
+                }
+            }
+        }
+        if {![llength $unit_cells]} {
+            fail "no placed logic cell of unit $unit"
+            continue
+        }
+        set near_groups {}
+        dict for {group centre} $group_centres {
+            lassign $centre gx gy
+            foreach {x y} $unit_cells {
+                if {abs($x - $gx) + abs($y - $gy) <= [dbu $spare_reach]} {
+                    lappend near_groups $group
+                    break
+                }
+            }
+        }
+        lappend lines "" "unit $unit: [expr {[llength $unit_cells] / 2}] logic cells, [llength $near_groups] groups within\
+            [format %.0f $spare_reach] um of one of them (figures, not judged)"
+        foreach master [lsort -unique $spare_group] {
+            set spares {}
+            foreach group $found {
+                foreach inst [dict values [members $spare_cells $group]] {
+                    if {[[$inst getMaster] getName] ne $master || $inst ni [members $unused $group]} continue
+                    set box [$inst getBBox]
+                    lappend spares [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [$inst getName]
+                }
+            }
+            if {![llength $spares]} continue
+            lassign [farthest_cell $unit_bins $spares $bin [dbu $spare_reach]] far cell spare beyond
+            lappend lines [format "  %-28s farthest %6.1f um, %s from %s" $master [microns $far] $cell $spare]
+        }
+    }
+}
+
 # VERDICT
 lappend lines "" [expr {$failures ? "SPARE REPORT FAIL" : "SPARE REPORT PASS"}]
 set report_name spare_report_$stage
