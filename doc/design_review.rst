@@ -5,9 +5,10 @@ The plan was reviewed before design work by engineers who had no part in it, wor
 cases through it, and it was then fixed as listed below. Rows R2-1 to R2-4 come from a second
 review of the fixed plan, rows R3-1 to R3-7 from a reading of the design as signed off at RTL
 freeze, before the kit-update ECO, rows R4-1 to R4-4 from a reading of release 1.0 as a
-hand-off, and rows R5-1 to R5-7 from a reading of the plan of the metal-only fix (release 1.2)
+hand-off, rows R5-1 to R5-7 from a reading of the plan of the metal-only fix (release 1.2)
 against the requirements, the interface specification and the sign-off's frozen and equivalence
-rules.
+rules, and rows R6-1 to R6-8 from a reading of the plan of the 102.4 MHz speed grade (release
+1.3).
 
 .. list-table::
    :header-rows: 1
@@ -355,3 +356,67 @@ rules.
        change is part of ``eco/fix.patch``.
      - ``make fix-bench`` (CI)
      - passes, 12 runs
+   * - R6-1
+     - The kit update's seven banned cells are excluded only in the ECO's settings. The grade,
+       built by the frozen flow on the updated kit, takes ``dlygate4sd1`` in hold repair and
+       passes sign-off, which does not check bans.
+     - serious
+     - The grade's synthesis takes the banned list, and ``fast/settings.tcl`` adds it to the
+       flow's dont-use list, which placement repair, the tree, hold repair and routed repair
+       read. Fill and spares use fixed lists that hold no banned master.
+     - ``make fast-eco-report`` on the grade's final DEF (fails on the frozen DEF), the spare
+       report's banned count
+     - passes, 0 banned cells, 0 banned spares (runs 26 to 29)
+   * - R6-2
+     - Speed edits in ``rtl/`` stop the locked revision 02 patch from applying, so neither the fix
+       nor the grade builds.
+     - serious
+     - ``rtl/`` and ``tb/`` are untouched. The grade needed no RTL change for speed, so its RTL is
+       the revision 02 patch applied to a copy in its build folder.
+     - release run: final DEFs of the three released configurations
+     - passes, 0379ba9e, 6530b7ba and 60461491 as in release 1.2, in the checkout after the flow
+       changes of d9269e8 and in run 29
+   * - R6-3
+     - The floorplan sizes the core from the netlist at 45%, so a few hundred more cells give a
+       larger die, while a fixed core can trip the floorplan check.
+     - serious
+     - The floorplan takes die, core and pins from the ECO's final DEF. The grade's netlist adds
+       3,456 um2 of cells, for 45.02% at the floorplan.
+     - floorplan check, sign-off ``frozen`` (outline, ports, pins, pin order) and the die-area
+       goal
+     - passes (runs 26, 27)
+   * - R6-4
+     - A stage added in the queue ring pointers or the refill makes a lone queue's third beat
+       late, and the rate falls.
+     - serious
+     - No stage was added: the grade's RTL is revision 02, and the loops close at +0.62 ns after
+       routing.
+     - locked bench, workload and credits runs, at 9.766 ns
+     - passes, 3.0 cycles per copy, first copy within 14 cycles (run 27)
+   * - R6-5
+     - The port registers' window of 3% of the period is 0.29 ns at 9.766 ns, under the project's
+       0.3 ns.
+     - minor
+     - The grade's settings hold the clock report to 0.29 ns.
+     - ``make`` clock report on the grade
+     - passes, 0.054 ns at ss (run 26)
+   * - R6-6
+     - Scan ports in shift mode are the tester's and must not scale.
+     - minor
+     - Only functional budgets scale by 0.8; the shift SDC and the sign-off's shift budgets are the
+       released ones.
+     - sign-off ``slack`` of the shift mode
+     - passes (run 27)
+   * - R6-7
+     - The refill read's allowance for SRAM clock-to-output falls from about 2.06 ns to about
+       0.8 ns.
+     - minor
+     - The read-margin table at 9.766 ns in the plan, stated as an estimate.
+     - ``make sram-margin`` on the grade
+     - 1.295 ns allowed on the refill, estimate (run 26)
+   * - R6-8
+     - The bench's run list is in ``design.json``, which was not locked.
+     - minor
+     - ``design.json`` is locked with ``tb/`` and the revision 02 patch.
+     - sign-off ``lock``
+     - passes (run 27)

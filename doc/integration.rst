@@ -48,7 +48,8 @@ Physical
 Hand-off views
 --------------
 
-Three layouts are handed over. The frozen design is for the kit as installed. The ECO design is
+Three layouts at 81.92 MHz are handed over here, and the 102.4 MHz speed grade's views are
+listed in its own section below. The frozen design is for the kit as installed. The ECO design is
 for the kit update, which bans seven drive-1 and delay cells and raises met1 to met3 capacitance
 by 12%. The fix is revision 02 of the ECO design, changed on metal alone (see Revision 02). Use
 the frozen design's views with the original kit, and the ECO design's or the fix's with the
@@ -224,6 +225,62 @@ clock report on the extracted layouts (runs 14 and 16 of the runs table):
      - 1.247
      - 2.772
      - 1.269
+
+Speed grade 102.4 MHz
+---------------------
+
+``mre_top_fast`` is the faster part: revision 02 at 102.4 MHz on the updated kit, laid out anew
+in the same die, core and pins as the ECO design, so it takes the same floorplan slot and the
+pin tables above hold. Software sees revision 02 (``ID`` 0x4D524502). Its macros stand where
+they stand in the other layouts, but every cell, the clock tree and the wiring are its own, so
+its views replace the others' entirely. It holds none of the banned masters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Speed grade (kit update)
+   * - GDS
+     - ``build/fast/pnr/mre_top.gds``
+   * - DEF
+     - ``build/fast/pnr/11_final.def``
+   * - Abstract LEF (2,760 um by 2,070 um, 286 pins)
+     - ``build/fast/pnr/views/mre_top.lef``
+   * - Liberty at ss_100C_1v60 and ff_n40C_1v95
+     - ``build/fast/pnr/views/mre_top_<corner>.lib``
+   * - Netlist
+     - ``build/fast/pnr/11_final.v``
+   * - SPEF at ss and ff
+     - ``build/fast/pnr/mre_top_<corner>.spef``
+   * - SDC
+     - ``build/fast/pnr/mre_top.sdc``
+
+``clk`` is 9.765625 ns and ``axi_clk`` 19.53125 ns, divided by two from it with the same 0 to
+0.8 ns source window. The neighbours keep their share of the shorter cycle, so every functional
+budget is 0.8 of the table above: 4.4 ns on the classifier inputs, 4.0 ns on the scheduler
+inputs, 4.88 ns on the scheduler outputs and ``cls_ready``, 8.0 ns on AXI4-Lite in and out, 4.0 ns
+and 4.88 ns on the scan ports in functional mode. Shift mode keeps the tester's 10 ns.
+
+The grade's own insertion, by the project's clock report on its extracted layout (run 26):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - ss
+     - ff
+   * - ``clk`` mean at the registers
+     - 2.846
+     - 1.078
+   * - ``clk`` latest sink
+     - 3.268
+     - 1.216
+   * - ``axi_clk`` mean at the registers, middle of its source window
+     - 2.712
+     - 1.238
+
+SRAM current scales with the clock, to 3.75 mA (6.0 mW) per macro at 1.60 V. The supply pins
+are those described below, and the grade's static IR drop is given in the README.
 
 Supply
 ------

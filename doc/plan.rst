@@ -1069,6 +1069,210 @@ via3 and met4. met5, via4 and every base layer stay as made. ``make fix-report``
 used, their distances to their taps, the nets changed, wire by layer and the masks, and fails on a
 floating spare input, an unloaded spare output or any cell added, removed, moved or retyped.
 
+Speed grade 102.4 MHz (release 1.3)
+------------------------------------
+
+The faster variant of the node runs the core at 102.4 MHz, ten times the DOCSIS master clock.
+The block is laid out again from the RTL of revision 02 on the updated kit, in the same 4:3
+outline and pins, and signed off as a fourth configuration, ``mre_top_fast``. It is a part
+number, not a register revision, so ``ID`` stays 0x4D524502. The rate stays one copy per 3 cycles,
+34.13 M copies/s, and the first copy still leaves within 14 cycles. The three released
+configurations are rebuilt unchanged.
+
+Sources and netlist
+~~~~~~~~~~~~~~~~~~~
+
+``rtl/`` and ``tb/`` stay at release 1.1. ``fast/fast.mk`` applies the revision 02 patch to a copy
+in ``build/fast`` and writes the grade's ``design.json`` there, with ``clk`` at 9.765625 ns and
+``axi_clk`` at 19.53125 ns, so the locked bench runs unchanged at the grade's clock. The project's
+synthesis script takes the grade's constraints, the updated technology LEF and the kit update's
+seven banned masters. That netlist, without scan, is also the reference of the grade's
+equivalence check.
+
+The plan allowed a second patch with RTL changes for speed, applied after the revision 02 patch.
+The grade needed none: synthesised at the new clock, revision 02 met timing at placement with
++0.151 ns and after routing with +0.62 ns at ss (runs 24 to 26), and the loops that the rate
+needs (ring pointers, refill, sequence read and forward) stay as they are. The worst paths are
+the ring counter loop through the refill arbiter.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+Uncertainty, OCV and the SRAM derate are as released. The neighbours run on the faster clock and
+keep their share of the cycle, so every functional budget scales by 0.8. The scan ports in shift
+mode keep the tester's 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock or port
+     - Release 1.0 to 1.2
+     - Grade
+   * - ``clk``
+     - 12.207 ns
+     - 9.766 ns
+   * - ``axi_clk``, divided by two, source window 0 to 0.8 ns
+     - 24.414 ns
+     - 19.531 ns
+   * - scan shift, every clock
+     - 50 ns
+     - 50 ns
+   * - classifier inputs
+     - 5.5 ns
+     - 4.4 ns
+   * - ``cls_ready``, scheduler outputs
+     - 6.1 ns
+     - 4.88 ns
+   * - scheduler inputs
+     - 5.0 ns
+     - 4.0 ns
+   * - AXI4-Lite, in and out
+     - 10 ns
+     - 8.0 ns
+   * - scan ports in functional mode, in / out
+     - 5.0 / 6.1 ns
+     - 4.0 / 4.88 ns
+   * - every port in shift mode
+     - 10 ns
+     - 10 ns
+
+Floorplan
+~~~~~~~~~
+
+The floorplan stage reads the die from the kit-update ECO's final DEF, the core from the extent
+of its rows and copies every signal pin with its layer, shape and place, so the grade takes the
+same slot in the node's floorplan. The macro table is the plan's, and no macro moved: every SRAM
+read keeps at least +0.83 ns of slack at the new clock (table below), so distance was not the
+cause of any miss. Utilization at the floorplan is 45.02% against 44.95% for release 1.0, since
+the grade's netlist has 3,456 um2 more cells, well within the 30,000 um2 that the 0.5-point
+tolerance leaves.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built by the frozen flow's stage with the same bounds. Two settings are the grade's
+own (``fast/settings.tcl``).
+
+- The tree builder's wire model takes the kit's own max rules. With the updated rules it built a
+  trunk of smaller drivers and 4.07 ns of mean insertion at ss, against 2.74 ns with the kit's own
+  on the same placement (run 24). Extraction, routed repair and every report of the tree use the
+  updated rules.
+- The ``axi_clk`` balance corrects its estimates by the extracted error of the grade's own tree,
+  -0.074 ns at ss and +0.031 ns at ff (run 25).
+
+The project's clock report holds the port registers to 3% of the grade's period, 0.29 ns from
+their clock's mean. Insertion (3.5 ns), skew (0.7 ns), the SRAM clock pins and the ``axi_clk``
+match keep the released limits.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade has its own spare groups, of the same kinds, placed by the same stage: 97 groups
+within 250 um of every logic cell. Revision 02's fix drew 19 spares from five groups around the
+table port. On the grade, 25 groups lie within 250 um of some table-port cell (31 on the ECO's
+layout before the fix), and every table-port cell has a spare of each kind within 164 um, every
+AXI-port cell within 140 um (run 26).
+
+SRAM read margin at 9.766 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table is ``make sram-margin`` on the grade, run 26. It rests on the typical-only views with
+the 10% derate, so every figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Macro, port
+     - Slack (ns)
+     - Clock-to-output in the path (ns)
+     - Clock-to-output allowed (ns)
+   * - group lookup (half cycle)
+     - ``u_group_ram``, 1
+     - +1.315
+     - 0.403
+     - 1.719
+   * - sequence read (half cycle)
+     - ``u_seq_ram``, 1
+     - +1.008
+     - 0.453
+     - 1.461
+   * - list read, low word
+     - ``u_list_ram_lo``, 1
+     - +1.214
+     - 0.451
+     - 1.665
+   * - list read, high word
+     - ``u_list_ram_hi``, 1
+     - +1.057
+     - 0.508
+     - 1.566
+   * - template read, low word
+     - ``u_tmpl_ram_lo``, 1
+     - +2.065
+     - 0.442
+     - 2.507
+   * - template read, high word
+     - ``u_tmpl_ram_hi``, 1
+     - +1.549
+     - 0.415
+     - 1.964
+   * - queue refill, low half of the queues
+     - ``u_queue_ram_lo``, 1
+     - +0.838
+     - 0.475
+     - 1.313
+   * - queue refill, high half of the queues
+     - ``u_queue_ram_hi``, 1
+     - +0.834
+     - 0.461
+     - 1.295
+   * - group table, AXI read
+     - ``u_group_ram``, 0
+     - +1.881
+     - 0.419
+     - 2.301
+   * - sequence table, AXI read
+     - ``u_seq_ram``, 0
+     - +0.966
+     - 0.479
+     - 1.445
+   * - list table, AXI read, low word
+     - ``u_list_ram_lo``, 0
+     - +0.926
+     - 0.465
+     - 1.391
+   * - list table, AXI read, high word
+     - ``u_list_ram_hi``, 0
+     - +0.929
+     - 0.497
+     - 1.427
+   * - template table, AXI read, low word
+     - ``u_tmpl_ram_lo``, 0
+     - +2.133
+     - 0.419
+     - 2.553
+   * - template table, AXI read, high word
+     - ``u_tmpl_ram_hi``, 0
+     - +1.004
+     - 0.397
+     - 1.402
+
+The refill from the queue memories is again the tightest read. It allows about 1.3 ns of
+clock-to-output, 2.8 times the derated typical figure, against 2.06 ns at 81.92 MHz. A slow-corner
+view of the macros, if one is made, should be checked against this column first.
+
+Power and sign-off
+~~~~~~~~~~~~~~~~~~
+
+SRAM current scales with the clock, 3.75 mA or 6.0 mW per macro at 1.60 V, and static IR drop
+stays within 3% per rail. The grid is the frozen design's, on the same die, so the feed points are
+the same. ``signoff/mre_top_fast.toml`` keeps ports, pins, pin order and outline against the
+ECO's final DEF under [frozen], and runs every check in both modes at ss, tt and ff. The project's
+scripts run on the grade as on the other layouts: clock report, floorplan check, scan shift
+through every chain, four-state reset, spare report, ECO report (banned cells, die and pins; a
+new layout's cells and macros are figures there) and the read margin above.
+
 Verification plan
 -----------------
 

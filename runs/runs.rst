@@ -257,15 +257,57 @@ design area with macros after routing.
      - 0
      - 660,979 / 661,418 / 661,418 cells
      - release 1.2
+   * - 24
+     - (working tree before db0bd50)
+     - speed grade, synthesis at 9.766 ns to extraction; tree on the updated rules' estimates
+     - +0.151 placed, +0.784 extracted
+     - 0
+     - +0.161
+     - 
+     - 0
+     - 401,175 at synthesis; clock report failed (4.435 ns insertion)
+     - fast
+   * - 25
+     - (working tree before db0bd50)
+     - speed grade from the tree stage, builder on the kit's own rules
+     - +0.583
+     - 0
+     - +0.169
+     - 
+     - 0
+     - clock report failed (``axi_clk`` match 0.255 ns at ss)
+     - fast
+   * - 26
+     - db0bd50
+     - speed grade from the tree stage, the grade's ``axi_clk`` correction; ``make fast-flow``
+     - +0.620
+     - 0
+     - +0.169
+     - 35
+     - 0
+     - 69,109 logic cells
+     - fast
+   * - 27
+     - db0bd50
+     - first sign-off of ``mre_top_fast``; every check passed but ``record``, which had no row yet
+     - +0.743
+     - 0
+     - +0.165
+     - 35
+     - 0
+     - 697,595 cell area
+     - fast
 
 The records are in this folder: ``queue_count.rst``, ``placement.rst``, ``clock_tree.rst``,
 ``first_signoff.rst``, ``signoff.rst`` (run 10), ``signoff_4x3.rst`` (runs 12 to 14), ``eco.rst``
 (runs 15 to 17), ``release.rst`` (run 18), ``spares.rst`` (run 19), ``release_1_1.rst``
-(run 20), ``fix.rst`` (runs 21 and 22) and ``release_1_2.rst`` (run 23). ``signoff.csv`` holds the figures that run 19 wrote with ``signoff run --record``
+(run 20), ``fix.rst`` (runs 21 and 22), ``release_1_2.rst`` (run 23) and ``fast.rst`` (the speed
+grade, runs 24 to 27). ``signoff.csv`` holds the figures that run 19 wrote with ``signoff run --record``
 (the ECO's renewed after the enable fix), which the sign-off's ``record`` check compared in
 run 20. Release 1.0's figures, written by runs 14 and 17 and compared in run 18, stay in that
 file's history at commit 1878a50. ``placed.png`` is from run 14, and detailed placement is
 unchanged since. ``routed.png``, ``spares.png`` (the spare groups highlighted and numbered) and
 ``eco_changed.png`` (the ECO layout with its changed instances marked) are from run 19, and
 ``fix.png`` (the fix's area with the used spares and their nets highlighted) from run 22. The
-fix's figures in ``signoff.csv`` were written by run 22.
+fix's figures in ``signoff.csv`` were written by run 22. ``fast_placed.png`` and ``fast_routed.png`` are the speed grade's placed and routed
+layouts of run 26.
