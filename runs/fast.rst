@@ -1,4 +1,4 @@
-Speed grade 102.4 MHz (runs 24 to 27)
+Speed grade 102.4 MHz (runs 24 to 28)
 =====================================
 
 The grade is revision 02 synthesised at 9.766 ns on the updated kit and laid out by the frozen
@@ -164,6 +164,13 @@ entry, a half-cycle read that rests on the macro's typical view:
 Setup is +0.743 ns at ss, +2.223 ns at tt and +2.852 ns at ff in the functional mode, hold +0.670,
 +0.302 and +0.165 ns. DRC, LVS and antennas are clean, and ``frozen`` found no change of ports,
 pins, pin order or outline against the ECO's final DEF.
+
+Run 28: the record
+------------------
+
+``signoff run signoff/mre_top_fast.toml --record`` on the same layout and configuration (commit
+f6c99f5) wrote the grade's 16 figures to ``signoff.csv`` and ended with SIGNOFF PASS
+``mre_top_fast`` (30 passed), every figure equal to run 27's.
 
 Pictures
 --------

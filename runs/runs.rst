@@ -297,17 +297,27 @@ design area with macros after routing.
      - 0
      - 697,595 cell area
      - fast
+   * - 28
+     - f6c99f5
+     - ``signoff run signoff/mre_top_fast.toml --record`` in the checkout, SIGNOFF PASS
+     - +0.743
+     - 0
+     - +0.165
+     - 35
+     - 0
+     - 697,595 cell area
+     - fast
 
 The records are in this folder: ``queue_count.rst``, ``placement.rst``, ``clock_tree.rst``,
 ``first_signoff.rst``, ``signoff.rst`` (run 10), ``signoff_4x3.rst`` (runs 12 to 14), ``eco.rst``
 (runs 15 to 17), ``release.rst`` (run 18), ``spares.rst`` (run 19), ``release_1_1.rst``
 (run 20), ``fix.rst`` (runs 21 and 22), ``release_1_2.rst`` (run 23) and ``fast.rst`` (the speed
-grade, runs 24 to 27). ``signoff.csv`` holds the figures that run 19 wrote with ``signoff run --record``
+grade, runs 24 to 28). ``signoff.csv`` holds the figures that run 19 wrote with ``signoff run --record``
 (the ECO's renewed after the enable fix), which the sign-off's ``record`` check compared in
 run 20. Release 1.0's figures, written by runs 14 and 17 and compared in run 18, stay in that
 file's history at commit 1878a50. ``placed.png`` is from run 14, and detailed placement is
 unchanged since. ``routed.png``, ``spares.png`` (the spare groups highlighted and numbered) and
 ``eco_changed.png`` (the ECO layout with its changed instances marked) are from run 19, and
 ``fix.png`` (the fix's area with the used spares and their nets highlighted) from run 22. The
-fix's figures in ``signoff.csv`` were written by run 22. ``fast_placed.png`` and ``fast_routed.png`` are the speed grade's placed and routed
+fix's figures in ``signoff.csv`` were written by run 22, and the speed grade's by run 28. ``fast_placed.png`` and ``fast_routed.png`` are the speed grade's placed and routed
 layouts of run 26.
