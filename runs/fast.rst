@@ -87,7 +87,8 @@ ss and -0.074 ns at ff. Fix: the grade's own ``axi_estimate_bias`` of -0.074 and
 Run 26: the grade as committed
 ------------------------------
 
-Run 26 is the layout that ``make`` builds from commit db0bd50.
+Run 26 is the layout that ``make`` builds from commit db0bd50 (final DEF sha256 2896af76...,
+built again to the same file in the clean clone of run 29).
 
 .. list-table::
    :header-rows: 1

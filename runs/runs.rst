@@ -307,12 +307,23 @@ design area with macros after routing.
      - 0
      - 697,595 cell area
      - fast
+   * - 29
+     - 3d962ed
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone beside the checkout, the four
+       configurations
+     - +1.519 / +1.363 / +1.363 / +0.743
+     - 0
+     - +0.147 / +0.148 / +0.148 / +0.165
+     - 70 / 35
+     - 0
+     - 660,979 / 661,418 / 661,418 cells / 697,595 cell area
+     - release 1.3
 
 The records are in this folder: ``queue_count.rst``, ``placement.rst``, ``clock_tree.rst``,
 ``first_signoff.rst``, ``signoff.rst`` (run 10), ``signoff_4x3.rst`` (runs 12 to 14), ``eco.rst``
 (runs 15 to 17), ``release.rst`` (run 18), ``spares.rst`` (run 19), ``release_1_1.rst``
-(run 20), ``fix.rst`` (runs 21 and 22), ``release_1_2.rst`` (run 23) and ``fast.rst`` (the speed
-grade, runs 24 to 28). ``signoff.csv`` holds the figures that run 19 wrote with ``signoff run --record``
+(run 20), ``fix.rst`` (runs 21 and 22), ``release_1_2.rst`` (run 23), ``fast.rst`` (the speed
+grade, runs 24 to 28) and ``release_1_3.rst`` (run 29). ``signoff.csv`` holds the figures that run 19 wrote with ``signoff run --record``
 (the ECO's renewed after the enable fix), which the sign-off's ``record`` check compared in
 run 20. Release 1.0's figures, written by runs 14 and 17 and compared in run 18, stay in that
 file's history at commit 1878a50. ``placed.png`` is from run 14, and detailed placement is
