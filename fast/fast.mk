@@ -1,7 +1,8 @@
 # SPEED GRADE 102.4 MHZ
 # Revision 02 at 102.4 MHz on the updated kit, laid out anew in the kit-update ECO's outline.
-# rtl/ and tb/ stay at release 1.1: the revision 02 patch is applied to a copy, which the grade
-# synthesises at its own clock. It needs no RTL change for speed.
+# rtl/ and tb/ stay at release 1.1: the revision 02 patch and then the grade's power patch, which
+# gates the SRAM port clocks, are applied to a copy, which the grade synthesises at its own clock.
+# It needs no RTL change for speed.
 FAST_OUT := build/fast
 FAST_SRC := $(FAST_OUT)/src
 FAST_DESIGN := $(FAST_OUT)/design.json
@@ -11,6 +12,7 @@ FAST_AXI_PERIOD := 19.53125
 FAST_SYNTH_DIR := $(FAST_OUT)/synth
 FAST_NETLIST := $(FAST_SYNTH_DIR)/mre_top.v
 FAST_RTL_FILES := $(addprefix $(FAST_SRC)/,$(RTL_FILES))
+FAST_POWER_PATCH := fast/power.patch
 FAST_PNR := $(FAST_OUT)/pnr
 FAST_OUTLINE := $(FAST_OUT)/outline.def
 
@@ -20,16 +22,17 @@ ifndef FAST_LAYOUT_RUN
 .PHONY: fast-sources fast-synth fast-bench fast-flow fast-eco-report fast-eco-report-selftest
 
 # SOURCES
-# The released patch must apply exactly.
+# Both patches must apply exactly.
 $(FAST_SRC)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(DESIGN) eco/fix.patch $(sort $(wildcard rtl/*.sv tb/*.sv tb/unit/*)) > $@.new
+	@sha256sum $(DESIGN) eco/fix.patch $(FAST_POWER_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/unit/*)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "grade sources changed"; fi
 
 $(FAST_DESIGN): $(FAST_SRC)/inputs.sha256
 	rm -rf $(FAST_SRC)/rtl $(FAST_SRC)/tb
 	cp -r rtl tb $(FAST_SRC)/
 	patch -d $(FAST_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < eco/fix.patch
+	patch -d $(FAST_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $(FAST_POWER_PATCH)
 	python3 -c 'import json, sys; \
 	  design = json.load(open(sys.argv[1])); prefix = sys.argv[2]; \
 	  design["files"] = [prefix + name for name in design["files"]]; \
@@ -77,7 +80,7 @@ $(FAST_OUTLINE): $(ECO_OUT)/eco_final.odb
 FAST_SETTINGS := fast/settings.tcl
 FAST_LAYOUT = PNR_SETTINGS=$(FAST_SETTINGS) PNR_CHECK_SIGNOFF=signoff/mre_top_fast.toml SPARE_UNITS="u_table_port u_axi" $(MAKE) --no-print-directory PNR_OUT=$(FAST_PNR) PNR_NETLIST=$(FAST_NETLIST) \
 	PNR_SDC=$(FAST_SDC) PNR_SETTINGS=$(FAST_SETTINGS) PNR_TECH_LEF=$(KIT_VIEWS)/sky130_fd_sc_hd.tlef \
-	PNR_SETTINGS_INPUTS="$(FAST_OUTLINE) $(KIT_VIEW_FILES)" FAST_LAYOUT_RUN=1
+	PNR_SETTINGS_INPUTS="$(FAST_OUTLINE) $(KIT_VIEW_FILES)" FINISH_INPUT=10_1_power_recovery FAST_LAYOUT_RUN=1
 
 fast-%: $(FAST_NETLIST) $(FAST_OUTLINE) $(KIT_VIEW_FILES)
 	$(FAST_LAYOUT) $*

@@ -21,7 +21,33 @@ set outline_def build/fast/outline.def
 # a tree of 4.07 ns mean insertion at ss with the update's rules, with smaller trunk drivers, and
 # one of 2.74 ns with these. Extraction and every judgement of the tree use the update's rules.
 set clock_estimate_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-# Read off the grade's previous run of the same tree, as for the frozen design
+# Read off release 1.3's run of the grade's tree, as for the frozen design. The gated tree of
+# release 1.4 keeps it and ends 0.077 ns early at ss and 0.185 ns late at ff.
 set axi_estimate_bias {-0.074 0.031}
 # Port registers within 3% of the period from their clock's mean
 set clock_port_window 0.29
+
+# SRAM CLOCK GATES
+# A gate adds about 0.3 ns at ss in front of its macro pin, which left three gated pins 0.35 to
+# 0.53 ns after their capture registers with the frozen feeds. Stronger feed buffers and repeaters,
+# and feeds from higher in the tree, took the worst to 0.29 ns at the tree stage and 0.20 ns in
+# the extracted layout.
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_16
+set sram_clock_tries 40
+set sram_clock_levels 7
+
+# TIMING REPAIR
+# Placement left the queues' 44-level arbitration path to ring_count 0.16 ns short with ideal
+# clocks, and the tree's skew took 0.29 ns more from it, which the frozen 0.1 ns margin left at
+# +0.31 ns once extracted. Repair aims at the recovery floor instead.
+set setup_margin 0.5
+
+# POWER RECOVERY
+# Cells off the critical paths are sized down on the routed database. No step may take setup at ss
+# under 0.5 ns or hold at ff under 0.1 ns.
+set recovery_setup_floor 0.5
+set recovery_hold_floor 0.1
+set recovery_slack {2.0 1.5 1.0}          ;# ns of setup at ss through a cell, round by round
+set recovery_setup_guard 0.1             ;# ns over the floor for the new routes
+# Estimated at ss at a sized cell's loads. 0.45 ns became up to 0.534 ns once routed and extracted.
+set recovery_slew 0.35

@@ -97,12 +97,26 @@ proc even_out {driven_pins pins target location prefix} {
 
 # SRAM CLOCK PINS
 # The tree builder puts macros on a tree of their own, clocked early, so the SRAM clock pins are
-# taken off the clock for the build and hang on the register tree afterwards.
+# taken off the clock for the build and hang on the register tree afterwards. A gated pin hangs
+# there by its gate's clock pin, and its arrival is judged at the macro.
 set clock_net [[$block findBTerm clk] getNet]
 set sram_pins {}
+set sram_feeds {}
 foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        dict lappend sram_pins [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set pin [[$iterm getMTerm] getName]
+        dict lappend sram_pins [$inst getName] $pin
+        dict set sram_feeds [$inst getName]/$pin $iterm
+        $iterm disconnect
+    } elseif {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        set gated [[$inst findITerm GCLK] getNet]
+        set loads [lmap load [$gated getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]
+        if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
+        set macro [[lindex $loads 0] getInst]
+        set pin [[[lindex $loads 0] getMTerm] getName]
+        dict lappend sram_pins [$macro getName] $pin
+        dict set sram_feeds [$macro getName]/$pin $iterm
         $iterm disconnect
     }
 }
@@ -305,7 +319,9 @@ foreach {name pins} $sram_pins {
     set inst [$block findInst $name]
     foreach pin $pins {
         set captures [capture_registers $name [string index $pin end]]
-        set iterm [$inst findITerm $pin]
+        set iterm [dict get $sram_feeds $name/$pin]
+        set feed_pin [$iterm getInst]
+        set feed_pin [expr {$feed_pin eq $inst ? "$name/$pin" : "[$feed_pin getName]/[[$iterm getMTerm] getName]"}]
         set box [$iterm getBBox]
         set location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 
@@ -375,8 +391,8 @@ foreach {name pins} $sram_pins {
         # one, so lateness weighs more.
         set best {}
         foreach net $nets {
-            feed_pin $buffer $net $location $name/$pin
-            set slew [tcl::mathfunc::max {*}[lmap driven [concat [list $buffer_name/A $name/$pin] $::repeater_inputs] {
+            feed_pin $buffer $net $location $feed_pin
+            set slew [tcl::mathfunc::max {*}[lmap driven [concat [list $buffer_name/A $feed_pin $name/$pin] $::repeater_inputs] {
                 get_property [get_pins $driven] slew_max }]]
             set gap [expr {$target - [mean_arrival $name/$pin]}]
             set pin_slew [get_property [get_pins $name/$pin] slew_max]
@@ -388,7 +404,7 @@ foreach {name pins} $sram_pins {
                 set best [list $error $net]
             }
         }
-        feed_pin $buffer [lindex $best 1] $location $name/$pin
+        feed_pin $buffer [lindex $best 1] $location $feed_pin
         set repeater_inputs {}
         set added [even_out $buffer_name/A $name/$pin $target [center $buffer] ${buffer_name}_delay]
         dict set sram_targets $name/$pin $target
@@ -530,7 +546,14 @@ foreach inst [$block getInsts] {
     [[$inst findITerm X] getNet] setDoNotTouch 1
     incr kept
 }
-lappend report "$kept SRAM feed and axi_clk delay cells kept from repair"
+dict for {pin iterm} $sram_feeds {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    $inst setDoNotTouch 1
+    [[$inst findITerm GCLK] getNet] setDoNotTouch 1
+    incr kept
+}
+lappend report "$kept SRAM feed, SRAM clock gate and axi_clk delay cells kept from repair"
 
 # LEGALIZE
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -16,6 +16,35 @@ repair_design
 puts "scan enable tree: [keep_scan_enable_tree 1] nets kept"
 read_constraints
 
+# SRAM CLOCK GATES
+# A gate in front of a macro clock pin stands just outside the macro's halo, beside the pin, so
+# that only the gate's short output wire is clocked at the port's accesses alone.
+set margin [dbu [expr {$macro_halo + 2.0}]]
+set sram_gates 0
+foreach macro [macro_insts] {
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk0 clk1} || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match *sdlclkp* [[[$driver getInst] getMaster] getName]]} continue
+        set gate [$driver getInst]
+        set width [[$gate getMaster] getWidth]
+        set height [[$gate getMaster] getHeight]
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set sides [list \
+            [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin - $width}] $y] \
+            [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
+            [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin - $height}]] \
+            [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
+        lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y
+        $gate setLocation $x $y
+        incr sram_gates
+    }
+}
+puts "SRAM clock gates placed beside their pins: $sram_gates"
+
 # LEGALIZE
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-load_corner_stage 10_detail_route
+load_corner_stage $::env(PNR_FINISH_INPUT)
 set block [block]
 
 # FILL

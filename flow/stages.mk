@@ -12,7 +12,11 @@ PNR_SETTINGS ?=
 PNR_SETTINGS_INPUTS ?=
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(PNR_HOOKS) $(PNR_SETTINGS) $(PNR_SETTINGS_INPUTS)
 
-pnr_environment = PNR_OUT=$(PNR_OUT) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_HOOKS=$(PNR_HOOKS) PNR_SETTINGS=$(PNR_SETTINGS)
+# A variant may put the power recovery stage between detailed routing and fill.
+FINISH_INPUT ?= 10_detail_route
+
+pnr_environment = PNR_OUT=$(PNR_OUT) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_HOOKS=$(PNR_HOOKS) PNR_SETTINGS=$(PNR_SETTINGS) \
+	PNR_FINISH_INPUT=$(FINISH_INPUT)
 
 define pnr_stage
 	@mkdir -p $(PNR_OUT)/logs
@@ -35,7 +39,7 @@ endef
 
 .PHONY: pnr-force floorplan power-grid scan-swap global-place scan-stitch spare-cells detail-place placed-image \
 	layout-place check-floorplan check-floorplan-selftest clock-tree repair-timing global-route detail-route \
-	finish extract gds routed-image views layout-final signoff-inputs clock-report \
+	power-recovery finish extract gds routed-image views layout-final signoff-inputs clock-report \
 	clock-report-selftest
 
 # RUN-TIME MACRO VIEWS
@@ -166,8 +170,17 @@ $(PNR_OUT)/10_detail_route.odb: $(PNR_OUT)/hash/detail_route.sha
 
 detail-route: $(PNR_OUT)/10_detail_route.odb
 
+# POWER RECOVERY
+$(PNR_OUT)/hash/power_recovery.sha: flow/power_recovery.tcl $(FLOW_COMMON) $(PNR_OUT)/10_detail_route.odb $(PNR_SDC) pnr-force
+	$(input_sums)
+
+$(PNR_OUT)/10_1_power_recovery.odb: $(PNR_OUT)/hash/power_recovery.sha
+	$(call pnr_stage,power_recovery)
+
+power-recovery: $(PNR_OUT)/10_1_power_recovery.odb
+
 # FILL
-$(PNR_OUT)/hash/finish.sha: flow/finish.tcl $(FLOW_COMMON) $(PNR_OUT)/10_detail_route.odb pnr-force
+$(PNR_OUT)/hash/finish.sha: flow/finish.tcl $(FLOW_COMMON) $(PNR_OUT)/$(FINISH_INPUT).odb pnr-force
 	$(input_sums)
 
 $(PNR_OUT)/11_final.odb: $(PNR_OUT)/hash/finish.sha

@@ -2,7 +2,8 @@ include = "signoff/mre_top_fast.limits.toml"
 design = "build/fast/design.json"
 related_clocks = [["clk", "axi_clk"]]
 
-# The grade's RTL, revision 02 with the speed patch, synthesised without scan at the grade's clock
+# The grade's RTL, revision 02 with the power patch that gates each SRAM port clock, synthesised
+# without scan at the grade's clock
 [files]
 synth = "build/fast/synth/mre_top.v"
 def = "build/fast/pnr/11_final.def"
@@ -30,7 +31,7 @@ rcx = "build/eco/kit/rules.openrcx.sky130A.min.calibre"
 [frozen]
 start = "build/eco/pnr/eco_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the grade takes the kit-update ECO's slot in the node's floorplan, so its die, core, pins and pin order stay; it is synthesised and laid out anew from revision 02 with the speed patch at 102.4 MHz, so macros, cells, clock tree, wires and base layers are all new"
+reason = "the grade takes the kit-update ECO's slot in the node's floorplan, so its die, core, pins and pin order stay; it is synthesised and laid out anew from revision 02 with the power patch at 102.4 MHz (a clock gate in front of each SRAM clock pin, and cells sized down off the critical paths after routing), so macros, cells, clock tree, wires and base layers are all new"
 
 [[mode]]
 name = "func"
