@@ -334,22 +334,46 @@ scan-sim-selftest: $(SIM_OUT)/scan_shift_tb.sv
 	@grep -q '^MISMATCH chain 0 place 0' $(SIM_OUT)/swapped.log || { tail -20 $(SIM_OUT)/swapped.log; exit 1; }
 	@echo "scan shift selftest: the swapped chain list failed, as it must"
 
-reset-sim: scripts/reset_x_tb.sv $(PNR_OUT)/11_final.odb
+# The clock gates and the macro clock pins that they drive, as the netlist holds them
+RESET_GATES := $(SIM_OUT)/reset_gates.svh
+
+$(RESET_GATES): scripts/reset_gate_list.py $(PNR_OUT)/11_final.odb
+	@mkdir -p $(@D)
+	$(PYTHON3) scripts/reset_gate_list.py $(FINAL_NETLIST) --include $@
+
+RESET_SIM = $(GATE_SIM) --top reset_x_tb +incdir+$(SIM_OUT) $(GATE_MODELS) $(1) scripts/reset_x_tb.sv
+
+reset-sim: scripts/reset_x_tb.sv $(RESET_GATES) $(PNR_OUT)/11_final.odb
 	@mkdir -p $(SIM_OUT)
-	@$(GATE_SIM) --top reset_x_tb $(GATE_MODELS) $(FINAL_NETLIST) $< > $(SIM_OUT)/reset_x.log 2>&1 \
+	@$(call RESET_SIM,$(FINAL_NETLIST)) > $(SIM_OUT)/reset_x.log 2>&1 \
 	  || { grep -E 'UNKNOWN|FAIL|rror' $(SIM_OUT)/reset_x.log | head -20; exit 1; }
 	@grep '^RESET X PASS' $(SIM_OUT)/reset_x.log
 
-# A netlist copy whose cls_ready register takes an unknown D must fail.
-reset-sim-selftest: scripts/reset_x_tb.sv $(PNR_OUT)/11_final.odb
+# A netlist copy whose cls_ready register takes an unknown D must fail. So must a copy in which a
+# register in front of a clock gate's enable takes an unknown D, and the run must name that gate.
+# An unknown in a gate's logic cone can be masked in reset, so up to 8 registers are tried in the
+# generator's order.
+reset-sim-selftest: scripts/reset_x_tb.sv $(RESET_GATES) $(PNR_OUT)/11_final.odb
 	@mkdir -p $(SIM_OUT)
 	@awk '/\\u_ingress\.cls_ready\$$_DFF_P_ / { found = 1 } found && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(1'"'"'bx)"); found = 0 } { print }' \
 	  $(FINAL_NETLIST) > $(SIM_OUT)/unknown_d.v
 	@! cmp -s $(FINAL_NETLIST) $(SIM_OUT)/unknown_d.v || { echo "the bad case changed nothing"; exit 1; }
-	@if $(GATE_SIM) --top reset_x_tb $(GATE_MODELS) $(SIM_OUT)/unknown_d.v $< > $(SIM_OUT)/unknown_d.log 2>&1; then \
+	@if $(call RESET_SIM,$(SIM_OUT)/unknown_d.v) > $(SIM_OUT)/unknown_d.log 2>&1; then \
 	  echo "reset check passed an unknown register"; exit 1; fi
 	@grep -q '^UNKNOWN cls_ready' $(SIM_OUT)/unknown_d.log || { tail -20 $(SIM_OUT)/unknown_d.log; exit 1; }
 	@echo "reset selftest: the unknown register failed the check, as it must"
+	@for candidate in 0 1 2 3 4 5 6 7; do \
+	  found=$$($(PYTHON3) scripts/reset_gate_list.py $(FINAL_NETLIST) --unknown-enable $(SIM_OUT)/unknown_enable.v --candidate $$candidate); \
+	  gate=$${found##* drives the enable of }; \
+	  ! cmp -s $(FINAL_NETLIST) $(SIM_OUT)/unknown_enable.v || { echo "the bad case changed nothing"; exit 1; }; \
+	  if $(call RESET_SIM,$(SIM_OUT)/unknown_enable.v) > $(SIM_OUT)/unknown_enable.log 2>&1; then \
+	    echo "$$found: masked in reset, passed"; continue; fi; \
+	  if grep -qF "UNKNOWN gate $$gate GATE" $(SIM_OUT)/unknown_enable.log; then \
+	    echo "$$found: failed, naming the gate"; \
+	    echo "reset selftest: the unknown gate enable failed the check, as it must"; exit 0; fi; \
+	  echo "$$found: failed without naming the gate"; \
+	done; \
+	echo "no register in front of a gate enable failed the reset check"; exit 1
 
 FLOW_SIGNOFF_TARGETS := signoff-inputs layout-final clock-report scan-sim scan-sim-selftest reset-sim reset-sim-selftest sram-margin \
 	spare-report spare-report-selftest spare-image

@@ -51,6 +51,14 @@ module reset_x_tb;
     integer errors = 0;
     integer checks = 0;
 
+    // Clock gate enables and the macro clock pins behind the gates, listed from the netlist.
+    // The cores are in reset from the third edge on, so the enables are known after it and the
+    // latches pass them on in the low phase: checks start at the fourth edge.
+    `include "reset_gates.svh"
+    localparam int GATE_FIRST_EDGE = 4;
+    integer gate_errors = 0;
+    integer gate_checks = 0;
+
     // Both clocks at 50 ns, axi_clk 10 ns behind clk
     initial begin
         clk = 1'b0;
@@ -71,6 +79,38 @@ module reset_x_tb;
             end
         end
     endtask
+
+    task automatic check_gates(input string phase, input integer cycle);
+        for (int index = 0; index < GATE_COUNT; index++) begin
+            gate_checks++;
+            if (gate_enables[index] !== 1'b0 && gate_enables[index] !== 1'b1) begin
+                gate_errors++;
+                if (gate_errors <= 20)
+                    $display("UNKNOWN gate %s GATE %s cycle %0d: %b", GATE_ENABLES_NAMES[index], phase, cycle, gate_enables[index]);
+            end
+        end
+        for (int index = 0; index < GATED_PIN_COUNT; index++) begin
+            gate_checks++;
+            if (gated_clocks[index] !== 1'b0 && gated_clocks[index] !== 1'b1) begin
+                gate_errors++;
+                if (gate_errors <= 20)
+                    $display("UNKNOWN gated clock %s %s cycle %0d: %b", GATED_CLOCKS_NAMES[index], phase, cycle, gated_clocks[index]);
+            end
+        end
+    endtask
+
+    // Both phases of every cycle, halfway into each, until the run ends
+    initial begin
+        repeat (GATE_FIRST_EDGE) @(posedge clk);
+        for (int cycle = GATE_FIRST_EDGE; ; cycle++) begin
+            #12;
+            check_gates(rst_n ? "high after release" : "high in reset", cycle);
+            @(negedge clk);
+            #12;
+            check_gates(rst_n ? "low after release" : "low in reset", cycle);
+            @(posedge clk);
+        end
+    end
 
     // Inputs stay idle and low; registers start unknown, as the netlist's models leave them.
     initial begin
@@ -107,10 +147,12 @@ module reset_x_tb;
             check_controls("after release", cycle);
         end
 
-        if (errors) begin
-            $error("RESET X FAIL: %0d of %0d control samples unknown", errors, checks);
+        if (errors || gate_errors || gate_checks == 0) begin
+            $error("RESET X FAIL: %0d of %0d control samples unknown, %0d of %0d gate samples unknown",
+                   errors, checks, gate_errors, gate_checks);
         end else begin
-            $display("RESET X PASS: %0d control samples known, in reset and %0d cycles after", checks, CHECK_CYCLES);
+            $display("RESET X PASS: %0d control samples known, in reset and %0d cycles after; %0d clock gates and %0d gated macro clock pins known from edge %0d on, in %0d samples",
+                     checks, CHECK_CYCLES, GATE_COUNT, GATED_PIN_COUNT, GATE_FIRST_EDGE, gate_checks);
         end
         $finish;
     end
