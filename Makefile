@@ -36,9 +36,11 @@ RAM_LIBS := $(RAM_LIB_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
 -include eco/report.mk
 -include eco/eco.mk
 -include tests/tests.mk
+-include tests/power.mk
 -include flow/spare.mk
 -include eco/fix.mk
 -include fast/fast.mk
+-include fast/power.mk
 
 # FLOW HAND-OVER
 # flow/stages.mk may set these first.
