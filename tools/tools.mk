@@ -11,6 +11,9 @@ SYNTH_SUMMARY := grep -E 'FLOW-040|PROOF-001'
 # other tools take, so that their results repeat.
 PNR_THREADS := 8
 PNR := laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
+# Tries of one stage side by side, three at a time
+PNR_TRY_THREADS := 4
+PNR_TRY := laypnr -no_init -no_splash -exit -threads $(PNR_TRY_THREADS)
 
 # SIMULATION
 SIM := poppy sim --threads $(THREADS)
