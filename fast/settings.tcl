@@ -51,3 +51,10 @@ set recovery_slack {2.0 1.5 1.0}          ;# ns of setup at ss through a cell, r
 set recovery_setup_guard 0.1             ;# ns over the floor for the new routes
 # Estimated at ss at a sized cell's loads. 0.45 ns became up to 0.534 ns once routed and extracted.
 set recovery_slew 0.35
+# Extracted after the new routes, under the 0.5 ns limit
+set recovery_routed_slew 0.45
+
+# TREE SLEW
+# Nets of the gated queue entries whose largest driver kept them over 0.4 ns at ss, and once 0.502
+# ns at sign-off, get a second driver for their far loads.
+set clock_split_slew 0.4

@@ -124,6 +124,10 @@ foreach iterm [$clock_net getITerms] {
 # TREES
 # The builder spends skew on timing unless bounded. Its non-default rules are left off, because
 # they stopped global routing of clock nets (GRT-0183).
+# A tree built as one of several tries takes the try's fanout bound.
+if {[info exists ::env(PNR_CLOCK_FANOUT)]} {
+    set clock_tree_fanout $::env(PNR_CLOCK_FANOUT)
+}
 set_max_fanout $clock_tree_fanout [current_design]
 clock_tree_synthesis -max_skew $clock_tree_skew -max_slew $clock_tree_slew -distance_between_buffers $clock_buffer_distance \
     -sink_clustering_size $clock_cluster_size -apply_ndr none -buf_list $clock_tree_cells
@@ -166,6 +170,54 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# A net whose driver is already the largest of its family keeps a slow edge. Where
+# clock_split_slew is set, such a net over it gets a second driver of the same master beside the
+# first, fed from the same input, for the loads on the far side along the net's longer extent. A
+# split that leaves the worst slew of both nets and the new input no better is undone.
+set split 0
+if {[info exists clock_split_slew]} {
+    foreach name $left {
+        set net [$block findNet $name]
+        set before [load_slew $net]
+        if {$before <= $clock_split_slew} continue
+        set driver [[$net getFirstOutput] getInst]
+        set input [lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        set places [lmap iterm $loads { center [$iterm getInst] }]
+        set xs [lmap place $places { lindex $place 0 }]
+        set ys [lmap place $places { lindex $place 1 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set order [lsort -integer -index 1 [lmap iterm $loads place $places { list $iterm [lindex $place $axis] }]]
+        set far [lmap pair [lrange $order [expr {[llength $order] / 2}] end] { lindex $pair 0 }]
+        set clone [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+        set clone_net [odb::dbNet_create $block ${name}_split]
+        $clone_net setSigType CLOCK
+        set clone_input [$clone findITerm [[$input getMTerm] getName]]
+        $clone_input connect [$input getNet]
+        [lindex [lmap iterm [$clone getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] connect $clone_net
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        $clone setLocation {*}[$driver getLocation]
+        $clone setPlacementStatus PLACED
+        estimate_parasitics -placement
+        set clone_pin [get_pins [$clone getName]/[[$input getMTerm] getName]]
+        set after [tcl::mathfunc::max [load_slew $net] [load_slew $clone_net] [get_property $clone_pin slew_max]]
+        if {$after >= $before} {
+            foreach iterm $far {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            odb::dbInst_destroy $clone
+            odb::dbNet_destroy $clone_net
+            estimate_parasitics -placement
+            continue
+        }
+        incr split
+    }
+}
+
 # Nets of the ungated clk tree that carry the clock upright, with their drivers' output pins
 proc upright_nets {net {upright 1}} {
     set found {}
@@ -185,7 +237,7 @@ proc upright_nets {net {upright 1}} {
 }
 
 set report {}
-lappend report "$upsized tree drivers sized up for slew, [llength $left] nets left over [format %.2f $clock_net_slew] ns [lrange $left 0 4]"
+lappend report "$upsized tree drivers sized up for slew, [llength $left] nets left over [format %.2f $clock_net_slew] ns [lrange $left 0 4], $split of them split"
 set clock_registers {}
 foreach pin [all_registers -clock clk -clock_pins] {
     if {![get_property [get_property $pin instance] is_macro] && ![string match *sdlclkp* [get_property [get_property $pin instance] ref_name]]} {

@@ -126,11 +126,30 @@ placed-image: $(PNR_OUT)/placed.png
 layout-place: detail-place placed-image
 
 # CLOCK TREE
-$(PNR_OUT)/hash/clock_tree.sha: flow/clock_tree.tcl $(FLOW_COMMON) $(PNR_OUT)/6_detail_place.odb $(PNR_SDC) pnr-force
+$(PNR_OUT)/hash/clock_tree.sha: flow/clock_tree.tcl $(FLOW_COMMON) $(PNR_OUT)/6_detail_place.odb $(PNR_SDC) \
+	$(if $(strip $(CLOCK_TREE_FANOUTS)),scripts/pick_clock_tree.py) pnr-force
 	$(input_sums)
 
+# A variant may build the tree under several fanout bounds side by side and keep the one whose
+# latest clk register comes earliest, since the builder's trunk turns on the placement.
+CLOCK_TREE_FANOUTS ?=
+CLOCK_TRIES := $(PNR_OUT)/clock_tries
+
 $(PNR_OUT)/7_clock_tree.odb: $(PNR_OUT)/hash/clock_tree.sha
+ifeq ($(strip $(CLOCK_TREE_FANOUTS)),)
 	$(call pnr_stage,clock_tree)
+else
+	@echo "layout stage clock_tree, fanout bounds $(CLOCK_TREE_FANOUTS)"
+	@rm -rf $(CLOCK_TRIES)
+	@for fanout in $(CLOCK_TREE_FANOUTS); do \
+	  try=$(CLOCK_TRIES)/fanout_$$fanout; mkdir -p $$try/logs; \
+	  ln -s $(abspath $(PNR_OUT))/macros $(abspath $(PNR_OUT))/6_detail_place.odb $$try/; \
+	  { $(pnr_environment) PNR_OUT=$$try PNR_CLOCK_FANOUT=$$fanout $(PNR_TRY) flow/clock_tree.tcl \
+	    > $$try/logs/clock_tree.log 2>&1 || touch $$try/failed; } & \
+	done; wait
+	@mkdir -p $(PNR_OUT)/logs
+	$(PYTHON3) scripts/pick_clock_tree.py $(CLOCK_TRIES) $(PNR_OUT)
+endif
 
 clock-tree: $(PNR_OUT)/7_clock_tree.odb
 
@@ -355,7 +374,7 @@ reset-sim: scripts/reset_x_tb.sv $(RESET_GATES) $(PNR_OUT)/11_final.odb
 # generator's order.
 reset-sim-selftest: scripts/reset_x_tb.sv $(RESET_GATES) $(PNR_OUT)/11_final.odb
 	@mkdir -p $(SIM_OUT)
-	@awk '/\\u_ingress\.cls_ready\$$_DFF_P_ / { found = 1 } found && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(1'"'"'bx)"); found = 0 } { print }' \
+	@awk '/\\u_ingress\.cls_ready\$$_S?DFF_P/ { found = 1 } found && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(1'"'"'bx)"); found = 0 } { print }' \
 	  $(FINAL_NETLIST) > $(SIM_OUT)/unknown_d.v
 	@! cmp -s $(FINAL_NETLIST) $(SIM_OUT)/unknown_d.v || { echo "the bad case changed nothing"; exit 1; }
 	@if $(call RESET_SIM,$(SIM_OUT)/unknown_d.v) > $(SIM_OUT)/unknown_d.log 2>&1; then \
