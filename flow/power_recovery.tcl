@@ -188,54 +188,81 @@ foreach inst $kept {
     $inst setDoNotTouch 0
 }
 
-# LEGALIZE
-# Only the resized cells may move.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $changed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set pads [block_tie_pads]
-detailed_placement
-free_tie_pads $pads
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# LEGALIZE AND ROUTE
+# Only the given cells may move, and nets on a pin that changed or moved are routed again.
+proc place_and_route {changed} {
+    set block [block]
+    set start {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        dict set start [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $changed [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    set pads [block_tie_pads]
+    detailed_placement
+    free_tie_pads $pads
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
 
-# WIRES
-set touched {}
-set moved 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    lassign [dict get $start $name] master location orient
-    set changed_here [dict exists $changed $name]
-    if {!$changed_here && ($location ne [$inst getLocation] || $orient ne [$inst getOrient])} {
-        set changed_here 1
-        incr moved
-    }
-    if {!$changed_here} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        if {[$net getSigType] eq "CLOCK"} {
-            error "power recovery changed [$inst getName] on clock net [$net getName]"
+    set touched {}
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set changed_here [dict exists $changed $name]
+        if {!$changed_here && [dict get $start $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+            set changed_here 1
+            incr moved
         }
-        dict set touched [$net getName] $net
+        if {!$changed_here} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getSigType] eq "CLOCK"} {
+                error "power recovery changed [$inst getName] on clock net [$net getName]"
+            }
+            dict set touched [$net getName] $net
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::report_dir/power_recovery_drc.rpt -bottom_routing_layer $::min_routing_layer \
+        -top_routing_layer $::max_routing_layer -verbose 1
+    check_antennas
+    list $moved [dict size $touched]
+}
+
+lassign [place_and_route $changed] moved touched
+read_extracted routed
+
+# Routed wires can still slow a sized cell's loads past the estimate, so such cells go back.
+global_route -start_incremental
+set reverted {}
+dict for {name masters} $sized {
+    if {[load_slew [$block findInst $name]] > $recovery_routed_slew} {
+        replace_cell $name [lindex $masters 0]
+        dict set reverted $name 1
+        dict unset changed $name
+        dict incr counts down -1
     }
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
+if {[dict size $reverted]} {
+    lassign [place_and_route $reverted] moved_again touched_again
+    incr moved $moved_again
+    incr touched $touched_again
+} else {
+    global_route -end_incremental
 }
-global_route -end_incremental
-detailed_route -output_drc $report_dir/power_recovery_drc.rpt -bottom_routing_layer $min_routing_layer \
-    -top_routing_layer $max_routing_layer -verbose 1
-check_antennas
+lappend report "[dict size $reverted] cells back after routing for slew over [format %.2f $recovery_routed_slew] ns at their loads"
 
 # FLOORS
 # The stage fails rather than hand on a layout under the floors.
@@ -245,7 +272,7 @@ set limits_after [list [sta::max_slew_violation_count] [sta::max_capacitance_vio
 lappend report "slew and capacitance violations: [join $limits_before /] before, [join $limits_after /] after"
 lappend report [format "after: setup WNS %.3f ns at ss, hold WNS %.3f ns at ff" $setup_after $hold_after]
 lappend report [format "cell area %.0f um2 before, %.0f um2 after" [expr {$area_before * 1e12}] [expr {[rsz::design_area] * 1e12}]]
-lappend report "[dict size $changed] cells resized, $moved unchanged cells moved, [dict size $touched] nets routed again"
+lappend report "[dict size $changed] cells resized, $moved unchanged cells moved, $touched nets routed again"
 lappend report "  [dict get $counts down] to a lower drive, [dict get $counts up] to a higher one, [dict get $counts same] to another cell of the same drive"
 set file [open $report_dir/power_recovery.rpt w]
 puts $file [join $report \n]
