@@ -41,6 +41,7 @@ RAM_LIBS := $(RAM_LIB_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
 -include eco/fix.mk
 -include fast/fast.mk
 -include fast/power.mk
+-include tests/power_mutants.mk
 
 # FLOW HAND-OVER
 # flow/stages.mk may set these first.
