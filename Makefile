@@ -142,7 +142,7 @@ rtl-reset-sim-selftest:
 	  > $(RTL_SIM_OUT)/selftest/run.log 2>&1; then echo "the four-state run passed assertions disabled by the reset alone"; exit 1; fi
 	@echo "four-state RTL selftest: $$(grep -c '^ERROR' $(RTL_SIM_OUT)/selftest/run.log) assertions failed on the old disable condition, as they must"
 
-ci: bench mutants fix-bench fix-mutants fix-mutants-selftest fast-bench eco-kit-check eco-kit-selftest eco-rebuild-test eco-rebuild-selftest synth $(FLOW_CI_TARGETS) equivalence early
+ci: bench mutants fix-bench fix-mutants fix-mutants-selftest fast-bench $(POWER_CI_TARGETS) eco-kit-check eco-kit-selftest eco-rebuild-test eco-rebuild-selftest synth $(FLOW_CI_TARGETS) equivalence early
 
 # The frozen design first, then the kit-update ECO on its routed database, then the metal-only
 # fix on the ECO's, and the speed grade in the ECO's slot
@@ -159,5 +159,7 @@ signoff-fix: signoff-eco $(FIX_SIGNOFF_TARGETS)
 
 signoff-fast: signoff-fix $(FAST_SIGNOFF_TARGETS)
 	$(SIGNOFF_FAST) --out build/signoff-fast
+	$(MAKE) --no-print-directory power-activity
+	$(MAKE) --no-print-directory power-breakdown power-breakdown-selftest RUN=build/signoff-fast
 
 FORCE:

@@ -106,3 +106,8 @@ power-mutants: $(POWER_TEST_DEPS)
 # minutes over all twelve runs).
 power-mutants-selftest: $(POWER_TEST_DEPS)
 	$(POWER_MUTANTS) --runs tables $(POWER_MUTANTS_OUT)/selftest --selftest
+
+# The grade's power tests that CI runs
+POWER_CI_TARGETS := power-gate-edges power-gate-edges-selftest power-late-read power-late-read-selftest \
+	power-reset-access power-reset-access-selftest power-gate-scan power-gate-scan-selftest power-mutants \
+	power-mutants-selftest
