@@ -92,6 +92,20 @@ proc output_pin {inst} {
     return ""
 }
 
+# A driver of a macro pin keeps its size: one sized down on a long met4 net into an SRAM data pin
+# broke the antenna rule at sign-off (ratio 598 against 400), which the layout's own check passed.
+proc drives_macro {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[[[$load getInst] getMaster] isBlock]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 proc load_slew {inst} {
     set worst 0.0
     foreach iterm [$inst getITerms] {
@@ -111,7 +125,7 @@ set sized {}
 foreach threshold $recovery_slack {
     set round {}
     foreach inst [$block getInsts] {
-        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [dict exists $sized [$inst getName]]} continue
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [dict exists $sized [$inst getName]] || [drives_macro $inst]} continue
         set smaller [smaller_master [[$inst getMaster] getName]]
         if {$smaller eq ""} continue
         set pin [output_pin $inst]
