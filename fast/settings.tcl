@@ -16,6 +16,11 @@ set dont_use [concat $dont_use $banned_cells]
 # Die, core and pins of the kit-update ECO's layout, copied to the grade's build folder
 set outline_def build/fast/outline.def
 
+# PLACEMENT REPAIR
+# test_mode also reaches the reset bypass cells, which once saw 0.536 ns of slew at sign-off on a
+# net that repair had left unbuffered under its case analysis.
+set repair_constant_ports test_mode
+
 # CLOCK TREE
 # The tree builder's own wire model takes the kit's maximum rules. On the same placement it built
 # a tree of 4.07 ns mean insertion at ss with the update's rules, with smaller trunk drivers, and

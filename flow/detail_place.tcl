@@ -11,6 +11,10 @@ set block [block]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 buffer_ports -inputs -outputs
 unset_case_analysis [get_ports $scan_enable_port]
+# A variant may lift the case analysis of other constant ports for the same repair.
+if {[info exists repair_constant_ports]} {
+    unset_case_analysis [get_ports $repair_constant_ports]
+}
 estimate_parasitics -placement
 repair_design
 puts "scan enable tree: [keep_scan_enable_tree 1] nets kept"
