@@ -32,20 +32,20 @@ mre_top_eco,timed_endpoints,52740
 mre_top_eco,wire_length_um,3.71818e+06
 mre_top_fast,bench_cycles_per_copy,3
 mre_top_fast,bench_first_copy_cycles,11
-mre_top_fast,cell_area_um2,697595
+mre_top_fast,cell_area_um2,671189
 mre_top_fast,copies_per_us,34.1333
 mre_top_fast,core_area_um2,5.59262e+06
 mre_top_fast,die_area_um2,5.7132e+06
 mre_top_fast,excepted_endpoints,4
 mre_top_fast,exceptions,6
-mre_top_fast,hold_slack_ns,0.165457
+mre_top_fast,hold_slack_ns,0.156991
 mre_top_fast,max_delays_ns,5
 mre_top_fast,period_ns,9.76562
-mre_top_fast,power_mw,121.07
-mre_top_fast,setup_slack_ns,0.7426
-mre_top_fast,synth_cells,37936
-mre_top_fast,timed_endpoints,52745
-mre_top_fast,wire_length_um,3.70082e+06
+mre_top_fast,power_mw,86.8131
+mre_top_fast,setup_slack_ns,0.709278
+mre_top_fast,synth_cells,37355
+mre_top_fast,timed_endpoints,52793
+mre_top_fast,wire_length_um,3.93732e+06
 mre_top_fix,bench_cycles_per_copy,3
 mre_top_fix,bench_first_copy_cycles,11
 mre_top_fix,cell_area_um2,661418
