@@ -99,3 +99,21 @@ power-late-read-selftest: $(POWER_TEST_DEPS)
 	if [ $$checked -eq 0 ]; then \
 	  echo "power late read selftest: FAIL, the late group table read passed all $$runs runs with the checker"; exit 1; fi; \
 	echo "power late read selftest: PASS, the late group table read failed $$checked of $$runs runs with the checker and $$unchecked of $$runs without it"
+
+# A sign-off mutant that survived the gating: the walker loads the admitted queue number in every
+# cycle. Its source register takes the list memory's port 1 word in every cycle, which the ungated
+# model left unknown after each idle edge. The late read checker must catch it again.
+POWER_ADMIT_CASE := $(POWER_TEST_OUT)/admit_queue
+
+.PHONY: power-late-read-admit
+
+power-late-read-admit: $(POWER_TEST_DEPS)
+	$(call power_case,$(POWER_ADMIT_CASE),tests/power/admit_queue_always.sed,rtl/mre_walker.sv)
+	$(call power_bench,$(POWER_ADMIT_CASE),$(POWER_LATE_CHECK),$(POWER_ADMIT_CASE)/checked)
+	$(call power_bench,$(POWER_ADMIT_CASE),,$(POWER_ADMIT_CASE)/unchecked)
+	@checked=$$(grep -c '^FAIL' $(POWER_ADMIT_CASE)/checked/results.txt || true); \
+	unchecked=$$(grep -c '^FAIL' $(POWER_ADMIT_CASE)/unchecked/results.txt || true); \
+	runs=$$(wc -l < $(POWER_ADMIT_CASE)/checked/results.txt); \
+	if [ $$checked -eq 0 ]; then \
+	  echo "power late read, admit queue: FAIL, the mutant passed all $$runs runs with the checker"; exit 1; fi; \
+	echo "power late read, admit queue: PASS, the mutant failed $$checked of $$runs runs with the checker and $$unchecked of $$runs without it"

@@ -7,7 +7,7 @@ POWER_MUTANTS_OUT := build/tests/power_mutants
 POWER_TEST_PERIOD := $(FAST_CORE_PERIOD)
 
 .PHONY: power-reset-access power-reset-access-selftest power-gate-scan power-gate-scan-selftest power-mutants \
-	power-mutants-selftest
+	power-mutants-selftest power-late-read-admit
 
 # RESET ACCESS
 # A table access and a descriptor in the first cycle that each can be taken after a core reset
@@ -110,4 +110,4 @@ power-mutants-selftest: $(POWER_TEST_DEPS)
 # The grade's power tests that CI runs
 POWER_CI_TARGETS := power-gate-edges power-gate-edges-selftest power-late-read power-late-read-selftest \
 	power-reset-access power-reset-access-selftest power-gate-scan power-gate-scan-selftest power-mutants \
-	power-mutants-selftest
+	power-mutants-selftest power-late-read-admit
