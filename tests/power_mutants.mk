@@ -25,10 +25,10 @@ define reset_access_run
 	@grep '^RESET ACCESS PASS' $(2)
 endef
 
-$(RESET_ACCESS_REV02)/rtl/mre_top.sv: eco/fix.patch $(wildcard rtl/*.sv)
+$(RESET_ACCESS_REV02)/rtl/mre_top.sv: eco/fix.patch $(wildcard rtl/*.sv tb/*.sv)
 	rm -rf $(RESET_ACCESS_REV02)
 	mkdir -p $(RESET_ACCESS_REV02)
-	cp -r rtl $(RESET_ACCESS_REV02)/
+	cp -r rtl tb $(RESET_ACCESS_REV02)/
 	patch -d $(RESET_ACCESS_REV02) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < eco/fix.patch
 
 power-reset-access: $(POWER_TEST_DEPS) $(RESET_ACCESS_REV02)/rtl/mre_top.sv
