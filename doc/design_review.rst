@@ -7,8 +7,10 @@ review of the fixed plan, rows R3-1 to R3-7 from a reading of the design as sign
 freeze, before the kit-update ECO, rows R4-1 to R4-4 from a reading of release 1.0 as a
 hand-off, rows R5-1 to R5-7 from a reading of the plan of the metal-only fix (release 1.2)
 against the requirements, the interface specification and the sign-off's frozen and equivalence
-rules, and rows R6-1 to R6-8 from a reading of the plan of the 102.4 MHz speed grade (release
-1.3).
+rules, rows R6-1 to R6-8 from a reading of the plan of the 102.4 MHz speed grade (release
+1.3), and rows R7-1 to R7-4 from a reading of the plan of the grade's power recovery (release
+1.4) against the SRAM wrappers, the units that drive them, the clock gate and the macros'
+Liberty and Verilog model.
 
 .. list-table::
    :header-rows: 1
@@ -420,3 +422,40 @@ rules, and rows R6-1 to R6-8 from a reading of the plan of the 102.4 MHz speed g
      - ``design.json`` is locked with ``tb/`` and the revision 02 patch.
      - sign-off ``lock``
      - passes (run 27)
+   * - R7-1
+     - The four-state reset run judges only the block's control outputs. A port enable without
+       reset would keep its gate's latch and the macro clock unknown for good while every control
+       output is known.
+     - minor
+     - The run also checks every clock gate's enable and every gated macro clock pin known from
+       the second edge under reset, and must fail on a register in front of a gate enable made
+       unknown.
+     - ``make fast-reset-sim`` and ``fast-reset-sim-selftest`` on the grade's final netlist
+     - passes, 106 gates and 16 gated pins; the selftest fails naming the gate (run 36)
+   * - R7-2
+     - A gate condition registered earlier and held in reset would close a gate on an access in
+       the first cycle after reset, and the read would be lost.
+     - minor
+     - Each gate takes its port's own registered enable. A test takes a descriptor and table
+       accesses at the first edges that each reset allows and checks the copies and read words.
+     - ``make power-reset-access`` and its selftest, which holds a group table gate closed until
+       its port's first access and must fail; in CI
+     - passes on the gated RTL and on revision 02, 274 checks; the selftest fails 30 and 15 checks
+   * - R7-3
+     - Behind a closed gate the macro keeps its last word, where its model made it unknown after
+       each idle edge, so logic or a mutant that takes a read word a cycle late can pass.
+     - minor
+     - A checker bound to each SRAM wrapper makes the read data unknown after each edge at which
+       the gate was closed, and the bench's twelve runs pass with it. Mutant figures before and
+       after the gating are recorded.
+     - ``make power-late-read`` and its selftest in CI; sign-off ``mutants`` on the grade
+     - passes; a group table read taken a cycle late fails 8 of 12 runs with the checker and none
+       without it; sign-off mutants 96.7% and 95% before, 96.7% and 90% after (run 36); the one new control survivor, the walker's admitted queue loaded in every cycle, fails 12 of 12 runs with the checker (``make power-late-read-admit``, in CI)
+   * - R7-4
+     - The saving estimate had no bound. A gate open at extra idle edges would lose about 5 mW of
+       the 23 mW that exact gating saves.
+     - minor
+     - Each gate takes its port's own enable (R7-2), and the record derives the expected saving
+       from each port's measured idle share.
+     - ``make power-breakdown`` on the grade's sign-off, against release 1.3's
+     - expected 35.2 mW from the idle shares, 35.26 mW measured on the macros (run 36)

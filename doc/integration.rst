@@ -261,7 +261,8 @@ budget is 0.8 of the table above: 4.4 ns on the classifier inputs, 4.0 ns on the
 inputs, 4.88 ns on the scheduler outputs and ``cls_ready``, 8.0 ns on AXI4-Lite in and out, 4.0 ns
 and 4.88 ns on the scan ports in functional mode. Shift mode keeps the tester's 10 ns.
 
-The grade's own insertion, by the project's clock report on its extracted layout (run 26):
+The grade's own insertion, by the project's clock report on its extracted layout of release 1.4
+(run 36):
 
 .. list-table::
    :header-rows: 1
@@ -270,17 +271,27 @@ The grade's own insertion, by the project's clock report on its extracted layout
      - ss
      - ff
    * - ``clk`` mean at the registers
-     - 2.846
-     - 1.078
+     - 2.992
+     - 1.110
    * - ``clk`` latest sink
-     - 3.268
-     - 1.216
+     - 3.361
+     - 1.233
    * - ``axi_clk`` mean at the registers, middle of its source window
-     - 2.712
-     - 1.238
+     - 2.888
+     - 1.291
 
 SRAM current scales with the clock, to 3.75 mA (6.0 mW) per macro at 1.60 V. The supply pins
 are those described below, and the grade's static IR drop is given in the README.
+
+Since release 1.4 every SRAM clock pin of the grade is gated by its port's access, and the grade
+draws 86.8 mW at ss on the sustained workload (sign-off's figure, with 6.0 mW per macro; release
+1.3 drew 121.1 mW). For the chip's power budget, 53.0 mW of that is the macros and 13.5 mW the
+clock tree. The macros' share rests on their typical, select-blind views and is an estimate, and
+a lighter workload draws less, since an idle port's clock does not toggle. A macro's read data
+outputs hold the last word read while its port is idle, instead of going unknown after each edge
+as the macro model shows them; the block uses a read word only in the cycle after its read, so
+nothing at the block's ports changes. In scan shift every gate is open. The grade's views above
+are those of release 1.4, with the same pins.
 
 Supply
 ------

@@ -1273,6 +1273,161 @@ scripts run on the grade as on the other layouts: clock report, floorplan check,
 through every chain, four-state reset, spare report, ECO report (banned cells, die and pins; a
 new layout's cells and macros are figures there) and the read margin above.
 
+Power recovery on the speed grade (release 1.4)
+-----------------------------------------------
+
+Release 1.3's grade drew 121.1 mW at ss on the bench's sustained workload, 88.2 mW of it in the
+SRAMs: 48.0 mW from the 6.0 mW per macro that the limits add and 40.2 mW of their own Liberty
+power. The macros' Liberty charges each clock edge the same energy with the chip select high or
+low, 9.589 pJ for a 256x32 port and 13.808 pJ for a 512x32 one, so each port costs 1.964 mW or
+2.828 mW at 102.4 MHz whether it is used or not. Only a clock pin that does not toggle saves it.
+Release 1.4 gates every SRAM port clock and recovers some standard-cell power, on the grade only,
+to at most 109.0 mW. Every other bar of release 1.3 stays.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` splits sign-off's figures by unit, by the groups of cells that the flow
+adds and by SRAM clock pin, and the workload run with ``scripts/port_activity.sv`` bound into the
+SRAM wrappers counts each port's accesses. On release 1.3's layout (run 30):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (mW)
+     - Release 1.3
+     - Release 1.4
+   * - total
+     - 121.070
+     - 86.813
+   * - macro, with 48.0 mW from the limits
+     - 88.211
+     - 52.951
+   * - clock
+     - 11.831
+     - 13.521
+   * - sequential
+     - 14.826
+     - 14.788
+   * - combinational
+     - 6.201
+     - 5.553
+   * - leakage
+     - 0.575
+     - 0.561
+
+Over the workload's 23,118 cycles the ports are busy as follows. The engine's read ports are
+busy in about one cycle in seven, since the workload has idle stretches between its bursts, and
+the ports that only AXI4-Lite uses nearly never. The queue memories' write port takes every
+header beat (42% of the cycles), and their refill read port is never used in this workload,
+because the scheduler takes every copy as it comes and no head buffer falls behind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Port 0 accesses (idle)
+     - Port 1 accesses (idle)
+   * - ``u_group_ram`` (256x32)
+     - 100 (99.6%)
+     - 3,271 (85.9%)
+   * - ``u_list_ram_lo``, ``u_list_ram_hi`` (512x32)
+     - 209 (99.1%)
+     - 3,275 (85.8%)
+   * - ``u_seq_ram`` (512x32)
+     - 3,490 (84.9%)
+     - 3,275 (85.8%)
+   * - ``u_tmpl_ram_lo``, ``u_tmpl_ram_hi`` (256x32)
+     - 88 (99.6%)
+     - 3,275 (85.8%)
+   * - ``u_queue_ram_lo``, ``u_queue_ram_hi`` (512x32)
+     - 9,684 (58.1%)
+     - 0 (100%)
+
+SRAM port clocks
+~~~~~~~~~~~~~~~~
+
+Each macro clock pin gets its own ``mre_clock_gate`` (``sdlclkp_4``, test enable ``scan_en``) in
+the SRAM wrapper. Its enable is the port's own registered enable, so the gate is open at exactly
+the edges at which the port reads or writes, and every unit already drives those enables from
+registers. An assertion in each wrapper holds that no access meets a closed gate. Behind a closed
+gate the macro keeps its last read word. The RTL uses a read word only in the cycle after its
+read, and a write is never lost because the gate is open at the write's edge and passes the
+falling edge at which the macro writes.
+
+The expected saving is each pin's power times its idle share, 35.2 mW for all sixteen ports
+(26.2 mW for the twelve outside the queue memories, against the 23 mW that a one-in-three duty
+would give). The queue memories were gated too. Their write port is idle 58% of the time
+(3.3 mW for the pair) and their read port always (5.7 mW). The refill read kept its slack above
+the 0.5 ns floor: its worst path is +0.741 ns at ss in the flow (run 36) against +0.834 ns in
+release 1.3, and the gated pin sits within 0.10 ns of its 2,879 capture registers, because the
+tree stage balances the gated pin as it balanced the bare one. Gating costs 0.04 mW in the sixteen
+gates, and the stronger SRAM clock feeds below cost about 0.8 mW.
+
+Measured, the macros drew 52.951 mW against 88.211 mW, a saving of 35.26 mW (expected 35.2
+mW), and each gated pin toggled exactly at its port's access rate (run 36). The macros' views are typical and select-blind, so this share of the saving is an estimate:
+on silicon a deselected edge still runs some of the macro's control logic, and a typical view
+tells nothing of what an edge costs at ss.
+
+Standard cells
+~~~~~~~~~~~~~~
+
+Registers with no gate that load in few cycles are few outside the queues. The five 32-bit
+counters of the table port (160 flops, 0.50 mW, loaded at 14% of the cycles at most) were gated
+in a trial and saved 0.48 mW, but that trial's netlist gave a placement whose clock tree missed
+its bars (run 32). The tree stage was made robust afterwards, and the counters' gates were not
+tried again. The queues' ring pointers (810 flops, 2.55 mW in release 1.3's table; each queue's
+pointers load only when that queue is written or read) are the larger candidate. They sit beside
+the refill loop and would add 90 gated branches to the tree, so they are left open.
+
+After routing, ``flow/power_recovery.tcl`` takes cells one drive down in their family where the
+worst path through them keeps 2.0, then 1.5, then 1.0 ns of setup at ss, undoes those on paths
+that fall under 0.6 ns, keeps every cell on a clock net and every driver of a macro pin, and
+routes the changed nets again. It fails if setup at ss ends under +0.5 ns, hold at ff under +0.1
+ns, or any slew or capacitance limit breaks. On the grade it took 9,611 cells down and 22,313
+um2 of area (run 36). On trial 3's layout the same kind of sizing saved 0.36 mW of 87.00 mW
+(run 34), so its share of the saving is small, since most of the standard cells' power is in the
+clock tree and the registers.
+
+Clock tree
+~~~~~~~~~~
+
+A gate adds about 0.3 ns at ss in front of its pin. The tree stage hangs a gated pin on the
+register tree by its gate's clock pin and judges its arrival at the macro. With the frozen feeds
+three gated pins came 0.35 to 0.53 ns after their capture registers, so the grade's feeds are
+``clkbuf_16`` and may come from up to seven levels above a capture leaf. The gate stands beside
+its macro pin, outside the halo, so only its short output wire is clocked at the port's accesses
+alone.
+
+The builder's trunk turned on small changes of the placement: on one placement the latest
+register came at 2.98, 3.22 and 4.15 ns for fanout bounds of 8, 6 and 10 (run 35). The grade's tree stage
+builds the three side by side and keeps the one whose latest register comes earliest. A tree net
+that its largest inverter leaves over 0.4 ns of slew gets a second inverter beside the first for
+its far loads.
+
+Reset bypass
+~~~~~~~~~~~~
+
+Resynthesised with the gated clocks, the reset synchronizers' test bypass came out as gates in
+which the reset pin reconverged past ``test_mode``'s case analysis. In functional mode that is a
+path from the pin around the synchronizer to 2,500 registers, which sign-off's crossing check
+failed (run 34). The power patch makes each bypass one ``mux2_1`` cell, and the grade's placement
+repair buffers ``test_mode``, whose net to the two cells had been left unbuffered under its case
+analysis (0.536 ns of slew at sign-off).
+
+Sources, tests and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fast/power.patch`` is applied after the revision 02 patch to the copy in ``build/fast``.
+``rtl/``, ``tb/`` and ``eco/fix.patch`` stay as released. The locked bench runs unchanged on the
+patched RTL at 9.766 ns and at gate level on the synthesised and final netlists. The project's
+own tests under ``tests/`` check that every gated macro pin has an edge at each access and none
+with its gate closed, make read data unknown after each closed edge so that a late use of it
+fails, take a descriptor and table accesses at the first edges after each reset, check idle
+gated pins, shift and the reset bypass, and run the mutants of the patch's lines. The four-state
+reset run also checks every gate enable and gated macro clock known from the second edge under
+reset. ``signoff/mre_top_fast.toml`` keeps the grade's locked limits and slot.
+
 Verification plan
 -----------------
 
