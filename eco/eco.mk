@@ -144,9 +144,10 @@ eco-scan-sim: $(ECO_OUT)/eco_final.odb $(PNR_OUT)/5_scan_stitch.odb
 	  || { grep -E 'MISMATCH|FAIL|rror' $(ECO_SIM_OUT)/scan_shift.log | head -20; exit 1; }
 	@grep '^SCAN SHIFT PASS' $(ECO_SIM_OUT)/scan_shift.log
 
-eco-reset-sim: scripts/reset_x_tb.sv $(ECO_OUT)/eco_final.odb
+eco-reset-sim: scripts/reset_x_tb.sv scripts/reset_gate_list.py $(ECO_OUT)/eco_final.odb
 	@mkdir -p $(ECO_SIM_OUT)
-	@$(GATE_SIM) --top reset_x_tb $(GATE_MODELS) $(ECO_OUT)/eco_final.v $< > $(ECO_SIM_OUT)/reset_x.log 2>&1 \
+	$(PYTHON3) scripts/reset_gate_list.py $(ECO_OUT)/eco_final.v --include $(ECO_SIM_OUT)/reset_gates.svh
+	@$(GATE_SIM) --top reset_x_tb +incdir+$(ECO_SIM_OUT) $(GATE_MODELS) $(ECO_OUT)/eco_final.v $< > $(ECO_SIM_OUT)/reset_x.log 2>&1 \
 	  || { grep -E 'UNKNOWN|FAIL|rror' $(ECO_SIM_OUT)/reset_x.log | head -20; exit 1; }
 	@grep '^RESET X PASS' $(ECO_SIM_OUT)/reset_x.log
 

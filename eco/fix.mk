@@ -129,9 +129,10 @@ fix-scan-sim: $(FIX_PNR)/fix_final.odb
 	@grep '^SCAN SHIFT PASS' $(FIX_SIM_OUT)/scan_shift.log
 	@awk '/^chain/ { print $$1, $$2, $$3, $$4, $$5, $$6 }' $(FIX_PNR)/scan_chains.txt
 
-fix-reset-sim: scripts/reset_x_tb.sv $(FIX_PNR)/fix_final.odb
+fix-reset-sim: scripts/reset_x_tb.sv scripts/reset_gate_list.py $(FIX_PNR)/fix_final.odb
 	@mkdir -p $(FIX_SIM_OUT)
-	@$(GATE_SIM) --top reset_x_tb $(GATE_MODELS) $(FIX_PNR)/fix_final.v $< > $(FIX_SIM_OUT)/reset_x.log 2>&1 \
+	$(PYTHON3) scripts/reset_gate_list.py $(FIX_PNR)/fix_final.v --include $(FIX_SIM_OUT)/reset_gates.svh
+	@$(GATE_SIM) --top reset_x_tb +incdir+$(FIX_SIM_OUT) $(GATE_MODELS) $(FIX_PNR)/fix_final.v $< > $(FIX_SIM_OUT)/reset_x.log 2>&1 \
 	  || { grep -E 'UNKNOWN|FAIL|rror' $(FIX_SIM_OUT)/reset_x.log | head -20; exit 1; }
 	@grep '^RESET X PASS' $(FIX_SIM_OUT)/reset_x.log
 
