@@ -1,4 +1,4 @@
-Power recovery on the speed grade (runs 30 to 37)
+Power recovery on the speed grade (runs 30 to 36)
 =================================================
 
 Release 1.3's grade drew 121.07 mW at ss on the workload. Release 1.4 gates every SRAM port
@@ -131,7 +131,7 @@ Run 36: the grade as released
 -----------------------------
 
 Built from 58681db and signed off with ``--record`` (SIGNOFF PASS, 30 passed, nothing
-pending); release 1.4's run 37 rebuilt it from a clean clone. The tree stage kept the fanout bound
+pending). The tree stage kept the fanout bound
 of 8 (latest register 2.976 ns at the tree stage, against 3.192 and 3.133 ns for 10 and 6), and
 the recovery stage took 9,611 cells one drive down (22,313 um2). Placed with ideal clocks the
 worst path was the ring counter loop at +0.099 ns, routed +0.857 ns before recovery and +0.633 ns

@@ -318,17 +318,112 @@ design area with macros after routing.
      - 0
      - 660,979 / 661,418 / 661,418 cells / 697,595 cell area
      - release 1.3
+   * - 30
+     - efb75ac
+     - release 1.3's grade rebuilt, ``signoff --only power``: 121.07 mW, the breakdown before any change
+     - +0.743 (run 29)
+     - 0
+     - +0.165
+     - 
+     - 0
+     - 697,595 cell area
+     - power
+   * - 31
+     - efb75ac + trial
+     - trial 1, gates on the sixteen SRAM clock pins: tree stage tried three feed settings, routed and extracted; clock report PASS
+     - -0.164 placed (ideal), +0.312 extracted
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - power
+   * - 32
+     - efb75ac + trial
+     - trial 2, table port counters gated and repair at 0.5 ns: ``signoff --only power`` without recovery 85.59 mW; the resizer's recovery taken back or rerouting the tree; clock report FAIL (insertion 3.515 ns)
+     - -0.325 placed, +0.835 extracted
+     - 
+     - +0.159
+     - 
+     - 0
+     - 
+     - power
+   * - 33
+     - efb75ac + trial
+     - trial 3, the sixteen gates alone: clock report PASS, ``signoff --only power`` 87.00 mW
+     - +0.753 extracted
+     - 
+     - +0.176
+     - 
+     - 0
+     - 
+     - power
+   * - 34
+     - e422ec3 + sizing rounds
+     - own recovery stage, first whole sign-off of release 1.4: ``crossings`` and ``electrical`` FAIL, stopped
+     - +0.714 flow
+     - 
+     - +0.174
+     - 
+     - 0
+     - 
+     - power
+   * - 35
+     - 73a5a65, 07a9247
+     - reset bypass as one mux cell, tree tries and split nets: sign-off ``antenna`` FAIL at 73a5a65; with macro-pin drivers kept (07a9247), ``electrical`` FAIL on ``test_mode``; both stopped
+     - +0.626 flow
+     - 
+     - +0.159
+     - 
+     - 0
+     - 
+     - power
+   * - 36
+     - 58681db
+     - ``signoff run signoff/mre_top_fast.toml --record`` in the checkout, SIGNOFF PASS
+     - +0.709
+     - 0
+     - +0.157
+     - 56
+     - 0
+     - 671,189 cell area
+     - power
+   * - 37
+     - 5199cce
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone: SIGNOFF PASS ``mre_top``, then the
+       ECO's four-state reset run stopped (its testbench call lacked the new gate list)
+     - +1.519 (``mre_top``)
+     - 0
+     - +0.147
+     - 70
+     - 0
+     - 660,979 cells
+     - release 1.4
+   * - 38
+     - c2d0f7e
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone beside the checkout, the four
+       configurations; running when these records were written
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release 1.4
 
 The records are in this folder: ``queue_count.rst``, ``placement.rst``, ``clock_tree.rst``,
 ``first_signoff.rst``, ``signoff.rst`` (run 10), ``signoff_4x3.rst`` (runs 12 to 14), ``eco.rst``
 (runs 15 to 17), ``release.rst`` (run 18), ``spares.rst`` (run 19), ``release_1_1.rst``
 (run 20), ``fix.rst`` (runs 21 and 22), ``release_1_2.rst`` (run 23), ``fast.rst`` (the speed
-grade, runs 24 to 28) and ``release_1_3.rst`` (run 29). ``signoff.csv`` holds the figures that run 19 wrote with ``signoff run --record``
+grade, runs 24 to 28), ``release_1_3.rst`` (run 29), ``power.rst`` (the grade's power recovery,
+runs 30 to 36) and ``release_1_4.rst`` (runs 37 and 38). ``signoff.csv`` holds the figures that run 19 wrote with ``signoff run --record``
 (the ECO's renewed after the enable fix), which the sign-off's ``record`` check compared in
 run 20. Release 1.0's figures, written by runs 14 and 17 and compared in run 18, stay in that
 file's history at commit 1878a50. ``placed.png`` is from run 14, and detailed placement is
 unchanged since. ``routed.png``, ``spares.png`` (the spare groups highlighted and numbered) and
 ``eco_changed.png`` (the ECO layout with its changed instances marked) are from run 19, and
 ``fix.png`` (the fix's area with the used spares and their nets highlighted) from run 22. The
-fix's figures in ``signoff.csv`` were written by run 22, and the speed grade's by run 28. ``fast_placed.png`` and ``fast_routed.png`` are the speed grade's placed and routed
-layouts of run 26.
+fix's figures in ``signoff.csv`` were written by run 22, and the speed grade's by run 36 (run 28's
+for release 1.3 stay in that file's history at commit 3d962ed). ``fast_placed.png`` and ``fast_routed.png`` are the speed grade's placed and routed
+layouts of run 26 (release 1.3), and ``fast_power_routed.png`` its routed layout of run 36
+(release 1.4).
