@@ -402,13 +402,14 @@ design area with macros after routing.
    * - 38
      - c2d0f7e
      - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone beside the checkout, the four
-       configurations; running when these records were written
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+       configurations: SIGNOFF PASS for the three released ones, the grade's final DEF equal to run
+       36's, the grade's sign-off still running when these records were written
+     - +1.519 / +1.363 / +1.363
+     - 0
+     - +0.147 / +0.148 / +0.148
+     - 70
+     - 0
+     - 660,979 / 661,418 / 661,418 cells
      - release 1.4
 
 The records are in this folder: ``queue_count.rst``, ``placement.rst``, ``clock_tree.rst``,
