@@ -74,6 +74,39 @@ if {[info exists outline_def]} {
     initialize_floorplan -site $site \
         -die_area [list 0 0 $die_width $die_height] \
         -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+} elseif {[info exists die_size]} {
+    # A slot that fixes the die: the core is sized from the measured area as below, kept within the
+    # aspect tolerance and inside the die with at least the minimum margins, and centred on the
+    # site grid and the rows.
+    set core_area [expr {($cell_area + $scan_area + $macro_area * (1.0 - $tap_share)) / ($core_utilization - $tap_share)}]
+    lassign $die_size die_width die_height
+    lassign $core_aspect aspect_width aspect_height
+    lassign $core_min_margin min_margin_x min_margin_y
+    set ratio [expr {double($aspect_width) / $aspect_height}]
+    set site_width [microns [$tap getWidth]]
+    set row_height [microns [$tap getHeight]]
+    set max_width [expr {floor(($die_width - 2 * $min_margin_x) / $site_width + 1e-9) * $site_width}]
+    set max_height [expr {floor(($die_height - 2 * $min_margin_y) / $row_height + 1e-9) * $row_height}]
+    set core_height [expr {min(round(sqrt($core_area / $ratio) / $row_height) * $row_height, $max_height)}]
+    set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+    set low_width [expr {ceil(($ratio - $core_aspect_tolerance) * $core_height / $site_width - 1e-9) * $site_width}]
+    set high_width [expr {floor(($ratio + $core_aspect_tolerance) * $core_height / $site_width + 1e-9) * $site_width}]
+    set core_width [expr {max($low_width, min($core_width, $high_width, $max_width))}]
+    if {$core_width > $max_width} {
+        error [format "no core of ratio %.3f within %.3f fits the die with the margins" $ratio $core_aspect_tolerance]
+    }
+    set margin_x [expr {floor(($die_width - $core_width) / 2.0 / $site_width + 1e-9) * $site_width}]
+    set margin_y [expr {floor(($die_height - $core_height) / 2.0 / $row_height + 1e-9) * $row_height}]
+    foreach {name value limit} [list "west margin" $margin_x $min_margin_x "south margin" $margin_y $min_margin_y \
+        "east margin" [expr {$die_width - $margin_x - $core_width}] $min_margin_x \
+        "north margin" [expr {$die_height - $margin_y - $core_height}] $min_margin_y] {
+        if {$value < $limit - 1e-6} {
+            error [format "%s %.2f um under %.2f um" $name $value $limit]
+        }
+    }
+    initialize_floorplan -site $site \
+        -die_area [list 0 0 $die_width $die_height] \
+        -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 } else {
     # Solves utilization x core = cells + scan + macros + tap_share x (core - macros).
     set core_area [expr {($cell_area + $scan_area + $macro_area * (1.0 - $tap_share)) / ($core_utilization - $tap_share)}]
@@ -135,6 +168,16 @@ foreach {fragment master_name orient x_rule y_rule} $macros {
             set distance [lindex $x_rule 2]
             set x [expr {[[$neighbour getBBox] xMin] - [dbu $distance] - $width}]
             set direction down
+        }
+        east_of {
+            set neighbour [dict get $placed_macros [lindex $x_rule 1]]
+            set distance [lindex $x_rule 2]
+            set x [expr {[[$neighbour getBBox] xMax] + [dbu $distance]}]
+            set direction up
+        }
+        align {
+            set x [[[dict get $placed_macros [lindex $x_rule 1]] getBBox] xMin]
+            set direction nearest
         }
         default { error "unknown x rule $x_rule" }
     }
@@ -315,8 +358,130 @@ proc copy_def_pins {def_file} {
     return $copied
 }
 
+# A slot with pin edges of its own keeps each interface's pin order from a released layout: the
+# group's pins are sorted by their place clockwise round that layout's die, the sequence starts
+# after the widest gap between them, and it is laid out clockwise, evenly, over the group's span of
+# its new edge, each pin on the track nearest its share.
+proc def_pin_order {def_file} {
+    set file [open $def_file]
+    set text [read $file]
+    close $file
+    if {![regexp {\nDIEAREA \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)} $text -> x0 y0 width height] ||
+        ![regexp {\nPINS [0-9]+ ;\n(.*?)\nEND PINS} $text -> section]} {
+        error "no die area or PINS section in $def_file"
+    }
+    set places {}
+    foreach entry [regexp -all -inline {\n\s*- [^;]*;} "\n$section"] {
+        if {[string match "*+ SPECIAL*" $entry]} continue
+        if {![regexp {^\s*- (\S+) } [string trim $entry] -> name] ||
+            ![regexp {\+ (?:FIXED|PLACED) \( (-?[0-9]+) (-?[0-9]+) \) N ;} $entry -> x y]} {
+            error "pin entry not read: [string range [string trim $entry] 0 80]"
+        }
+        # Clockwise from the south-west corner: up the west edge, along the north edge, down the
+        # east edge and back along the south edge.
+        set edges [list west $x north [expr {$height - $y}] east [expr {$width - $x}] south $y]
+        set edge [lindex [lsort -integer -stride 2 -index 1 $edges] 0]
+        switch $edge {
+            west { set position $y }
+            north { set position [expr {$height + $x}] }
+            east { set position [expr {$height + $width + $height - $y}] }
+            south { set position [expr {2 * $height + $width + $width - $x}] }
+        }
+        dict set places [string map {\\ {}} $name] $position
+    }
+    return [list [expr {2 * ($width + $height)}] $places]
+}
+
+proc place_pin_groups {def_file groups} {
+    set block [block]
+    set tech [[ord::get_db] getTech]
+    lassign [def_pin_order $def_file] perimeter places
+    set die [$block getDieArea]
+    set placed {}
+    set lines {}
+    foreach {group patterns edge low high} $groups {
+        set names {}
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} continue
+            set name [$bterm getName]
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    if {[dict exists $placed $name]} {
+                        error "$name falls in two pin groups"
+                    }
+                    if {![dict exists $places $name]} {
+                        error "$name has no place in $def_file"
+                    }
+                    lappend names [list $name [dict get $places $name]]
+                    dict set placed $name $group
+                    break
+                }
+            }
+        }
+        if {![llength $names]} {
+            error "pin group $group matches no port"
+        }
+        set names [lsort -integer -index 1 $names]
+        set widest -1
+        set start 0
+        set count [llength $names]
+        for {set index 0} {$index < $count} {incr index} {
+            set here [lindex $names $index 1]
+            set next [lindex $names [expr {($index + 1) % $count}] 1]
+            set gap [expr {($next - $here + $perimeter) % $perimeter}]
+            if {$count == 1} { set gap $perimeter }
+            if {$gap > $widest} {
+                set widest $gap
+                set start [expr {($index + 1) % $count}]
+            }
+        }
+        set sequence [lmap entry [concat [lrange $names $start end] [lrange $names 0 $start-1]] { lindex $entry 0 }]
+
+        set layer_name [expr {$edge in {west east} ? $::pin_hor_layer : $::pin_ver_layer}]
+        set grid [$block findTrackGrid [$tech findLayer $layer_name]]
+        set tracks [lsort -integer [expr {$edge in {west east} ? [$grid getGridY] : [$grid getGridX]}]]
+        set step [expr {($high - $low) / double($count)}]
+        set used {}
+        set index 0
+        foreach name $sequence {
+            set share [expr {($index + 0.5) * $step}]
+            set along [expr {$edge in {west north} ? $low + $share : $high - $share}]
+            set target [dbu $along]
+            set track [lindex $tracks 0]
+            foreach candidate $tracks {
+                if {abs($candidate - $target) < abs($track - $target)} {
+                    set track $candidate
+                }
+            }
+            if {[dict exists $used $track]} {
+                error "pins $name and [dict get $used $track] on one track"
+            }
+            dict set used $track $name
+            switch $edge {
+                west { set location [list 0 [microns $track]] }
+                east { set location [list [microns [$die xMax]] [microns $track]] }
+                south { set location [list [microns $track] 0] }
+                north { set location [list [microns $track] [microns [$die yMax]]] }
+            }
+            place_pin -pin_name $name -layer $layer_name -location $location -force_to_die_boundary
+            incr index
+        }
+        lappend lines [format "pins %-10s %3d on the %s edge from %.2f to %.2f um: %s ... %s" $group $count $edge \
+            [microns [lindex [lsort -integer [dict keys $used]] 0]] [microns [lindex [lsort -integer [dict keys $used]] end]] \
+            [lindex $sequence 0] [lindex $sequence end]]
+    }
+    set signal_ports [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]} }]
+    set left [lmap name $signal_ports { expr {[dict exists $placed $name] ? [continue] : $name} }]
+    if {[llength $left]} {
+        error "ports in no pin group: [lrange $left 0 9]"
+    }
+    return $lines
+}
+
 if {[info exists outline_def]} {
     lappend report "pins copied [copy_def_pins $outline_def]"
+} elseif {[info exists pin_groups]} {
+    set report [concat $report [place_pin_groups $pin_order_def $pin_groups]]
 } else {
     place_pin -pin_name clk -layer $pin_hor_layer -location [list 0 $clock_pin_offset] -force_to_die_boundary
     place_pin -pin_name axi_clk -layer $pin_ver_layer -location [list $clock_pin_offset 0] -force_to_die_boundary

@@ -68,9 +68,88 @@ proc order_band {flops column_width} {
         [snake [lrange $flops $half end] $column_width west]
 }
 
+# A die whose scan pins lie on another edge may order chains radially (scan_order radial): each
+# chain takes a sector of the die as seen from the scan pins' centre, runs out through the sector's
+# first half in rings and back through its second half, so both of its ends lie near the pins.
+proc scan_pin_centre {} {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach bterm [[block] getBTerms] {
+        if {![string match {scan_in*} [$bterm getName]] && ![string match {scan_out*} [$bterm getName]]} continue
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+    }
+    if {!$count} {
+        error "no placed scan pins"
+    }
+    list [expr {$x / $count}] [expr {$y / $count}]
+}
+
+proc by_angle {flops origin} {
+    lassign $origin origin_x origin_y
+    lmap entry [lsort -real -index 1 [lmap flop $flops {
+        lassign [center $flop] x y
+        list $flop [expr {atan2($y - $origin_y, $x - $origin_x)}] [expr {hypot($x - $origin_x, $y - $origin_y)}]
+    }]] { set entry }
+}
+
+proc rings {entries ring_width outward} {
+    set rings {}
+    foreach entry $entries {
+        dict lappend rings [expr {int([lindex $entry 2] / $ring_width)}] $entry
+    }
+    set order [lsort -integer [dict keys $rings]]
+    if {!$outward} {
+        set order [lreverse $order]
+    }
+    set result {}
+    set rising 1
+    foreach ring $order {
+        set members [lsort -real -index 1 [dict get $rings $ring]]
+        if {!$rising} {
+            set members [lreverse $members]
+        }
+        foreach member $members {
+            lappend result [lindex $member 0]
+        }
+        set rising [expr {!$rising}]
+    }
+    return $result
+}
+
+proc order_sector {entries ring_width} {
+    set half [expr {[llength $entries] / 2}]
+    concat [rings [lrange $entries 0 $half-1] $ring_width 1] [rings [lrange $entries $half end] $ring_width 0]
+}
+
 set column_width [dbu $scan_column_width]
+set radial [expr {[info exists scan_order] && $scan_order eq "radial"}]
+if {$radial} {
+    set scan_origin [scan_pin_centre]
+    puts [format "scan chains ordered radially from %.1f %.1f um" [microns [lindex $scan_origin 0]] [microns [lindex $scan_origin 1]]]
+}
 set chains {}
 foreach {clock chain_ids} $scan_clock_chains {
+    if {$radial} {
+        set entries [by_angle [dict keys [dict filter $clock_of value $clock]] $scan_origin]
+        set count [llength $entries]
+        set bands [llength $chain_ids]
+        set start 0
+        set band 0
+        foreach chain $chain_ids {
+            set length [expr {$count / $bands + ($band < $count % $bands)}]
+            dict set chains $chain [order_sector [lrange $entries $start [expr {$start + $length - 1}]] $column_width]
+            dict set chain_clock $chain $clock
+            incr start $length
+            incr band
+        }
+        continue
+    }
     set flops [by_height [dict keys [dict filter $clock_of value $clock]]]
     set count [llength $flops]
     set bands [llength $chain_ids]
