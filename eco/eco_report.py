@@ -201,7 +201,7 @@ def read_banned(path):
 
 
 # REPORT
-def build_report(eco, frozen, banned, new_layout=False):
+def build_report(eco, frozen, banned, new_layout=False, compare="slot"):
     lines = []
     failures = []
     eco_units, frozen_units = eco["units"], frozen["units"]
@@ -369,15 +369,19 @@ def build_report(eco, frozen, banned, new_layout=False):
             for design in (frozen, eco)]
     die_result = "same" if dies[0] == dies[1] else "differs"
     lines.append(f"{'die area (um)':<16}frozen {dies[0]}, ECO {dies[1]}, {die_result}")
-    if die_result != "same":
+    # A layout in a slot of its own compares banned cells and spares' masters only: its die and pins
+    # are information.
+    if die_result != "same" and compare == "slot":
         failures.append("die area differs")
     pin_names = [set(design["pins"]) for design in (frozen, eco)]
     pin_result = "same" if pin_names[0] == pin_names[1] and len(frozen["pins"]) == len(eco["pins"]) else "differs"
     lines.append(f"{'pins':<16}frozen {len(frozen['pins'])}, ECO {len(eco['pins'])}, "
                  f"{len(pin_names[1] - pin_names[0])} only in ECO, {len(pin_names[0] - pin_names[1])} only in frozen, "
                  f"{pin_result}")
-    if pin_result != "same":
+    if pin_result != "same" and compare == "slot":
         failures.append("pins differ")
+    if compare != "slot":
+        lines.append("die and pins: a layout in a slot of its own (information)")
     if new_layout:
         lines.append("SRAM places: a new layout places its macros anew (information)")
     lines.append("")
@@ -395,6 +399,9 @@ def main():
     parser.add_argument("--new-layout", action="store_true",
                         help="a layout made anew in the frozen design's slot: only banned cells, spares' masters, "
                              "die and pins are judged")
+    parser.add_argument("--compare", choices=("slot", "banned"), default="slot",
+                        help="with --new-layout: 'slot' judges die and pins against the frozen design's, "
+                             "'banned' only banned cells and spares' masters")
     parser.add_argument("eco_def")
     parser.add_argument("frozen_def")
     arguments = parser.parse_args()
@@ -403,7 +410,9 @@ def main():
         banned = read_banned(arguments.banned)
         eco = read_def(arguments.eco_def)
         frozen = read_def(arguments.frozen_def)
-        lines, failures = build_report(eco, frozen, banned, arguments.new_layout)
+        if arguments.compare != "slot" and not arguments.new_layout:
+            parser.error("--compare banned needs --new-layout")
+        lines, failures = build_report(eco, frozen, banned, arguments.new_layout, arguments.compare)
     except DefError as error:
         lines, failures = [str(error), ""], [str(error)]
     lines[:0] = [f"{'ECO DEF':<13}{arguments.eco_def}", f"{'Frozen DEF':<13}{arguments.frozen_def}",

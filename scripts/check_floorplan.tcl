@@ -5,7 +5,9 @@ if {[info exists ::env(PNR_SETTINGS)] && $::env(PNR_SETTINGS) ne ""} {
 
 # TARGETS
 set target_utilization 0.45
-set target_aspect [expr {4.0 / 3.0}]
+# A variant's settings may give its own die ratio (check_aspect) and pin rules (check_pin_rules);
+# without them the targets are those of the 4:3 slot.
+set target_aspect [expr {[info exists check_aspect] ? $check_aspect : 4.0 / 3.0}]
 set target_top_layer met4
 set target_supply_layer met5
 set target_chains 8
@@ -22,6 +24,9 @@ set pin_rules [list \
     cls_*      north 0 $classifier_pin_limit \
     sch_*      east  0 {} \
     s_axi_*    south 0 $axi_pin_limit]
+if {[info exists check_pin_rules]} {
+    set pin_rules $check_pin_rules
+}
 
 set out_dir $::env(PNR_OUT)
 set signoff_config [expr {[info exists ::env(PNR_CHECK_SIGNOFF)] ? $::env(PNR_CHECK_SIGNOFF) : "signoff/mre_top.toml"}]
