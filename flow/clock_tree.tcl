@@ -319,7 +319,7 @@ proc feed_location {net pin_location} {
 }
 
 # Feeds the pin's buffer from a tree net, with repeaters at most clock_buffer_distance apart
-# between the buffer and the pin. Repeaters of an earlier try are taken out first.
+# (or sram_repeater_distance, where a variant sets it) between the buffer and the pin. Repeaters of an earlier try are taken out first.
 set repeater_inputs {}
 proc feed_pin {buffer net pin_location pin_name} {
     foreach driven [lreverse $::repeater_inputs] {
@@ -331,7 +331,8 @@ proc feed_pin {buffer net pin_location pin_name} {
     $buffer setLocation {*}[feed_location $net $pin_location]
     lassign [center $buffer] x y
     lassign $pin_location pin_x pin_y
-    set count [expr {int(ceil(double(abs($pin_x - $x) + abs($pin_y - $y)) / [dbu $::clock_buffer_distance])) - 1}]
+    set distance [expr {[info exists ::sram_repeater_distance] ? $::sram_repeater_distance : $::clock_buffer_distance}]
+    set count [expr {int(ceil(double(abs($pin_x - $x) + abs($pin_y - $y)) / [dbu $distance])) - 1}]
     set load $pin_name
     for {set index $count} {$index >= 1} {incr index -1} {
         set share [expr {double($index) / ($count + 1)}]

@@ -365,6 +365,15 @@ dict for {chain flops} $chains {
     puts $chain_file ""
     set line [format "chain %d %-8s %5d flops, %.1f mm between flops, ends on %s" $chain [dict get $chain_clock $chain] \
         [llength $flops] [expr {[microns $wire] / 1000.0}] [[lindex $flops end] getName]]
+    if {$radial} {
+        set ends {}
+        foreach port [list scan_in\[$chain\] scan_out\[$chain\]] flop [list [lindex $flops 0] [lindex $flops end]] {
+            set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+            lassign [center $flop] x y
+            lappend ends [microns [expr {abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2)}]]
+        }
+        append line [format ", first and last flop %.0f and %.0f um from their pins" {*}$ends]
+    }
     puts $summary $line
     puts $line
 }

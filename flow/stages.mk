@@ -133,6 +133,8 @@ $(PNR_OUT)/hash/clock_tree.sha: flow/clock_tree.tcl $(FLOW_COMMON) $(PNR_OUT)/6_
 # A variant may build the tree under several fanout bounds side by side and keep the one whose
 # latest clk register comes earliest, since the builder's trunk turns on the placement.
 CLOCK_TREE_FANOUTS ?=
+# A variant may keep the try whose registers spread least instead (spread).
+CLOCK_TREE_PICK ?=
 CLOCK_TRIES := $(PNR_OUT)/clock_tries
 
 $(PNR_OUT)/7_clock_tree.odb: $(PNR_OUT)/hash/clock_tree.sha
@@ -148,7 +150,7 @@ else
 	    > $$try/logs/clock_tree.log 2>&1 || touch $$try/failed; } & \
 	done; wait
 	@mkdir -p $(PNR_OUT)/logs
-	$(PYTHON3) scripts/pick_clock_tree.py $(CLOCK_TRIES) $(PNR_OUT)
+	$(PYTHON3) scripts/pick_clock_tree.py $(if $(CLOCK_TREE_PICK),--by $(CLOCK_TREE_PICK)) $(CLOCK_TRIES) $(PNR_OUT)
 endif
 
 clock-tree: $(PNR_OUT)/7_clock_tree.odb

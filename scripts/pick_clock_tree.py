@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Keeps the clock tree try whose latest clk register comes earliest."""
+"""Keeps the clock tree try whose latest clk register comes earliest, or with --by spread the one
+whose clk registers spread least (then the earliest latest)."""
 import pathlib
 import re
 import shutil
@@ -9,7 +10,13 @@ REGISTERS = re.compile(r"^clk registers: ([0-9.]+) to ([0-9.]+) ns, mean ([0-9.]
 
 
 def main():
-    tries_dir, out_dir = (pathlib.Path(name) for name in sys.argv[1:3])
+    arguments = sys.argv[1:]
+    by_spread = arguments[:2] == ["--by", "spread"]
+    if by_spread:
+        arguments = arguments[2:]
+    elif arguments[:1] == ["--by"]:
+        sys.exit(f"unknown choice {arguments[1:2]}")
+    tries_dir, out_dir = (pathlib.Path(name) for name in arguments[:2])
     rows = []
     for folder in sorted(tries_dir.iterdir()):
         report = folder / "reports" / "clock_tree.rpt"
@@ -20,12 +27,16 @@ def main():
         if not found:
             sys.exit(f"{report} has no clk register figures")
         rows.append((folder.name, tuple(float(value) for value in found.groups())))
-    built = [(figures[1], figures[2], name) for name, figures in rows if figures]
+    if by_spread:
+        built = [(round(figures[1] - figures[0], 3), figures[1], name) for name, figures in rows if figures]
+    else:
+        built = [(figures[1], figures[2], name) for name, figures in rows if figures]
     if not built:
         sys.exit(f"no clock tree try in {tries_dir} finished")
-    latest, mean, chosen = min(built)
+    chosen = min(built)[2]
 
-    lines = ["try                 earliest  latest    mean", "------------------  --------  -------  ------"]
+    lines = ["kept by " + ("least spread" if by_spread else "earliest latest register"),
+             "try                 earliest  latest    mean", "------------------  --------  -------  ------"]
     for name, figures in rows:
         if figures:
             lines.append(f"{name:18}  {figures[0]:8.3f}  {figures[1]:7.3f}  {figures[2]:6.3f}" + ("  kept" if name == chosen else ""))
