@@ -42,6 +42,7 @@ RAM_LIBS := $(RAM_LIB_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
 -include fast/fast.mk
 -include fast/power.mk
 -include tests/power_mutants.mk
+-include wide/wide.mk
 
 # FLOW HAND-OVER
 # flow/stages.mk may set these first.
@@ -51,7 +52,7 @@ FLOW_NETLIST ?= $(PNR_OUT)/6_detail_place.v
 FLOW_CI_TARGETS ?= layout-place check-floorplan check-floorplan-selftest
 FLOW_SIGNOFF_TARGETS ?= signoff-inputs layout-final clock-report
 
-.PHONY: all synth equivalence early bench mutants fix-bench ci signoff signoff-frozen signoff-eco signoff-fix signoff-fast rtl-reset-sim \
+.PHONY: all synth equivalence early bench mutants fix-bench ci signoff signoff-frozen signoff-eco signoff-fix signoff-fast signoff-wide rtl-reset-sim \
 	rtl-reset-sim-selftest FORCE
 
 all: signoff
@@ -142,11 +143,11 @@ rtl-reset-sim-selftest:
 	  > $(RTL_SIM_OUT)/selftest/run.log 2>&1; then echo "the four-state run passed assertions disabled by the reset alone"; exit 1; fi
 	@echo "four-state RTL selftest: $$(grep -c '^ERROR' $(RTL_SIM_OUT)/selftest/run.log) assertions failed on the old disable condition, as they must"
 
-ci: bench mutants fix-bench fix-mutants fix-mutants-selftest fast-bench $(POWER_CI_TARGETS) eco-kit-check eco-kit-selftest eco-rebuild-test eco-rebuild-selftest synth $(FLOW_CI_TARGETS) equivalence early
+ci: bench mutants fix-bench fix-mutants fix-mutants-selftest fast-bench wide-bench $(POWER_CI_TARGETS) eco-kit-check eco-kit-selftest eco-rebuild-test eco-rebuild-selftest synth $(FLOW_CI_TARGETS) equivalence early
 
 # The frozen design first, then the kit-update ECO on its routed database, then the metal-only
-# fix on the ECO's, and the speed grade in the ECO's slot
-signoff: signoff-frozen signoff-eco signoff-fix signoff-fast
+# fix on the ECO's, the speed grade in the ECO's slot, and the derivative in its 2:1 slot
+signoff: signoff-frozen signoff-eco signoff-fix signoff-fast signoff-wide
 
 signoff-frozen: synth equivalence rtl-reset-sim rtl-reset-sim-selftest $(FLOW_SIGNOFF_TARGETS)
 	$(SIGNOFF) --out build/signoff-full
@@ -161,5 +162,11 @@ signoff-fast: signoff-fix $(FAST_SIGNOFF_TARGETS)
 	$(SIGNOFF_FAST) --out build/signoff-fast
 	$(MAKE) --no-print-directory power-activity
 	$(MAKE) --no-print-directory power-breakdown power-breakdown-selftest RUN=build/signoff-fast
+
+# The derivative takes the ECO's kit views and pin order, and runs after the grade.
+signoff-wide: signoff-fast $(WIDE_SIGNOFF_TARGETS)
+	$(SIGNOFF_WIDE) --out build/signoff-wide
+	$(MAKE) --no-print-directory power-activity $(WIDE_POWER)
+	$(MAKE) --no-print-directory power-breakdown power-breakdown-selftest RUN=build/signoff-wide $(WIDE_POWER)
 
 FORCE:

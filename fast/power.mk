@@ -7,16 +7,17 @@ POWER_TEST_DEPS ?= $(FAST_DESIGN)
 POWER_ACTIVITY_LOG := $(POWER_OUT)/port_activity.log
 POWER_BREAKDOWN := $(PYTHON3) scripts/power_breakdown.py
 POWER_LIMITS ?= signoff/mre_top_fast.limits.toml
+POWER_PERIOD ?= $(FAST_CORE_PERIOD)
 RUN ?= build/signoff-fast
 OUT ?= $(POWER_OUT)/power_breakdown.txt
 
 .PHONY: power-activity power-breakdown power-breakdown-selftest
 
-# The workload at the grade's clock, on the RTL with the port counters bound into both SRAM wrappers
+# The workload at the grade's clock (or a variant's, POWER_PERIOD), on the RTL with the port counters bound into both SRAM wrappers
 power-activity: $(POWER_TEST_DEPS)
 	@mkdir -p $(POWER_OUT)
 	@$(GATE_SIM) --top mre_tb $(RTL_SIM_MODELS) $(addprefix $(POWER_TEST_SRC)/,$(RTL_FILES) $(BENCH_FILES)) \
-	  scripts/port_activity.sv +test=workload +period_ns=$(FAST_CORE_PERIOD) > $(POWER_ACTIVITY_LOG) 2>&1 \
+	  scripts/port_activity.sv +test=workload +period_ns=$(POWER_PERIOD) > $(POWER_ACTIVITY_LOG) 2>&1 \
 	  || { grep -m 10 -E '^ERROR|rror' $(POWER_ACTIVITY_LOG); echo "workload run failed, see $(POWER_ACTIVITY_LOG)"; exit 1; }
 	@grep -q '^BENCH PASS' $(POWER_ACTIVITY_LOG) || { tail -5 $(POWER_ACTIVITY_LOG); exit 1; }
 	@test $$(grep -c '^PORT ACTIVITY' $(POWER_ACTIVITY_LOG)) -eq 8 || { echo "expected 8 SRAM wrappers in $(POWER_ACTIVITY_LOG)"; exit 1; }
