@@ -61,3 +61,20 @@ mre_top_fix,setup_slack_ns,1.36305
 mre_top_fix,synth_cells,37404
 mre_top_fix,timed_endpoints,52745
 mre_top_fix,wire_length_um,3.72078e+06
+mre_top_wide,bench_cycles_per_copy,3
+mre_top_wide,bench_first_copy_cycles,11
+mre_top_wide,cell_area_um2,678043
+mre_top_wide,copies_per_us,27.3067
+mre_top_wide,core_area_um2,5.58596e+06
+mre_top_wide,die_area_um2,5.7122e+06
+mre_top_wide,die_aspect,2
+mre_top_wide,excepted_endpoints,4
+mre_top_wide,exceptions,6
+mre_top_wide,hold_slack_ns,0.159503
+mre_top_wide,max_delays_ns,5
+mre_top_wide,period_ns,12.207
+mre_top_wide,power_mw,69.7155
+mre_top_wide,setup_slack_ns,1.68959
+mre_top_wide,synth_cells,36734
+mre_top_wide,timed_endpoints,52793
+mre_top_wide,wire_length_um,3.70958e+06
