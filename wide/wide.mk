@@ -20,7 +20,7 @@ SIGNOFF_WIDE := signoff run signoff/mre_top_wide.toml -j $(THREADS) $(SIGNOFF_WI
 ifndef WIDE_LAYOUT_RUN
 
 .PHONY: wide-sources wide-synth wide-bench wide-flow wide-eco-report wide-eco-report-selftest \
-	wide-check-floorplan-selftest
+	wide-check-floorplan-selftest wide-pin-map
 
 # SOURCES
 # Both patches must apply exactly. The clocks and the SDC are design.json's own.
@@ -137,6 +137,11 @@ wide-eco-report-selftest: $(WIDE_PNR)/11_final.odb $(PNR_OUT)/11_final.odb
 	@grep -E '^ECO REPORT FAIL \([0-9]+ banned instances' $(WIDE_REPORT_DIR)/selftest/frozen.rpt \
 	  || { tail -5 $(WIDE_REPORT_DIR)/selftest/frozen.rpt; exit 1; }
 	@echo "ECO report selftest: the slot comparison and the frozen layout's banned cells failed, as they must"
+
+# PIN MAP
+# Every pin's edge, place and layer, from the final DEF, for the integration notes
+wide-pin-map: $(WIDE_PNR)/11_final.odb
+	$(PYTHON3) scripts/pin_map.py $(WIDE_PNR)/11_final.def "mre_top_wide pin map" "mre_top_wide (make wide-pin-map)" doc/wide_pins.rst
 
 # BENCH
 # The locked bench on the derivative's RTL at the mission's clock, as in CI
