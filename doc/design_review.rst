@@ -8,9 +8,12 @@ freeze, before the kit-update ECO, rows R4-1 to R4-4 from a reading of release 1
 hand-off, rows R5-1 to R5-7 from a reading of the plan of the metal-only fix (release 1.2)
 against the requirements, the interface specification and the sign-off's frozen and equivalence
 rules, rows R6-1 to R6-8 from a reading of the plan of the 102.4 MHz speed grade (release
-1.3), and rows R7-1 to R7-4 from a reading of the plan of the grade's power recovery (release
+1.3), rows R7-1 to R7-4 from a reading of the plan of the grade's power recovery (release
 1.4) against the SRAM wrappers, the units that drive them, the clock gate and the macros'
-Liberty and Verilog model.
+Liberty and Verilog model, and rows W-1 to W-6 from one reading of the plan's section on the
+2:1 derivative (release 1.5) against the requirements, the rest of the plan, the locked limits and
+the released floorplan, power-grid and scan-stitch scripts, settings, constraints, sign-off
+configurations, floorplan check and ECO report, before anything of the derivative was run.
 
 .. list-table::
    :header-rows: 1
@@ -459,3 +462,75 @@ Liberty and Verilog model.
        from each port's measured idle share.
      - ``make power-breakdown`` on the grade's sign-off, against release 1.3's
      - expected 35.2 mW from the idle shares, 35.26 mW measured on the macros (run 36)
+   * - W-1
+     - The released floorplan script sizes the core at 45% and grows the die around it, which at
+       2:1 with release 1.4's cells gives about 3386 um by 1693 um (5.73 mm2), over the locked
+       die-area band; and the largest core inside a 3380 um by 1690 um die with a 10 um margin
+       is 2.015 wide to high, outside the floorplan check's 0.01.
+     - serious
+     - The die is fixed first at 3380 um by 1690 um (``die_size``), and the floorplan stage sets
+       the core inside it from the measured area, with at least the released margins and its
+       ratio within 0.01 of 2 (``core_aspect_tolerance``, ``core_min_margin``).
+     - sign-off's die-area and aspect goals on ``mre_top_wide``; ``make wide-check-floorplan``
+     - die 3380.00 x 1690.00 um (5,712,200 um2, ratio 2.0000), core 3350.18 x 1667.36 um
+       (2.0093), 45.01% at the floorplan; goals and check pass (runs 43 and 45)
+     - closed
+   * - W-2
+     - The floorplan check holds a 4:3 aspect and the old pin edges after it reads the settings,
+       so about 88 ports would be reported misplaced, and the ECO report's new-layout call
+       compares the die with the ECO's, so ``make signoff`` would stop on "die area differs".
+     - serious
+     - The check takes its ratio and pin rules from settings variables whose defaults are the
+       4:3 slot's (``check_aspect``, ``check_pin_rules``); the ECO report's comparison is an
+       option (``--compare banned``); the derivative's settings and targets give 2:1, its pin
+       edges and spans, and a banned-cells-only comparison. The released calls are unchanged.
+     - ``make wide-check-floorplan-selftest`` and ``wide-eco-report-selftest`` on the
+       derivative's layout, against the 4:3 targets
+     - both pass on the derivative's final layout; against the 4:3 targets the check fails
+       the die ratio and 201 pins, and the report fails on "die area differs" (run 43)
+     - closed
+   * - W-3
+     - Once the derivative's limits are in the lock, ``signoff lock`` fails in every
+       configuration until the project holds an equal copy, and commits before that copy fail
+       their lock check against the current lock.
+     - minor
+     - The copy landed first, on its own (commit 01be96b); the release notes say that a released
+       commit is checked against the lock of its own time.
+     - sign-off ``lock`` in every configuration, and CI
+     - LOCK PASS in every configuration from commit 01be96b; CI passed at 9ce071c (988 s)
+     - closed
+   * - W-4
+     - The plan called the east cluster farther from the south-middle clock pin than the
+       ingress; by its own arrangement the head buffers are 0.9 to 1.6 mm east and the ingress
+       1.3 to 1.7 mm west, so delay added on that premise would go the wrong way.
+     - minor
+     - The plan's sentence is corrected and balancing is left to the tree builder, as for the
+       grade; the derivative keeps the tree try whose registers spread least.
+     - ``make wide-clock-report`` at ss and ff on the extracted layout
+     - passes at ss and ff: insertion 2.802 / 1.035 ns, skew 0.412 / 0.142 ns, port registers
+       0.161 / 0.061 ns, SRAM pins within 0.121 / 0.062 ns, ``axi_clk`` 0.114 / 0.184 ns (run 43);
+       the first tree, kept by its latest register, failed (run 40)
+     - closed
+   * - W-5
+     - The region between the queue memories (about 740 um by 670 um) holds the head buffers
+       but not the arbiter, output mux, credit counters and skid buffer, which would spill into
+       the gap planned for the clock entry and the AXI logic.
+     - minor
+     - The queue logic is planned to extend west under S, and the AXI logic and table port sit
+       west of the clock pins, whose gap the templates' place under the lists leaves open.
+     - the placed picture and the worst paths at placement
+     - the queue logic placed from about 1560 um to 2640 um under S and L1, over the clock
+       entry, the AXI logic and table port in the south row's gap; worst placed path the
+       queues' ring count loop, +0.229 ns with ideal clocks (run 43)
+     - closed
+   * - W-6
+     - The released scan stitching ends every chain at the west edge, where the 4:3 die's scan
+       pins were; with the derivative's scan pins on the south edge the 16 scan nets would run 2
+       to 3.4 mm.
+     - minor
+     - The derivative orders its chains radially from the scan pins' centre, out through one
+       half of a sector and back through the other, so both ends lie near the pins.
+     - shift-mode timing in sign-off and ``make wide-scan-sim`` on the final netlist
+     - chains end 125 to 856 um from their pins; shift setup +20.586 ns at ss, hold
+       +0.160 ns at ff (run 45); scan shift passes through all eight chains (run 43)
+     - closed

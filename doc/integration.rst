@@ -38,8 +38,9 @@ on every rising edge would overflow its queues after a core reset.
 Physical
 --------
 
-* Pins: classifier on the north edge, scheduler on the east edge, AXI4-Lite on the south edge
-  west of the template memories, clocks at the southwest corner, test ports on the west edge.
+* Pins of the 4:3 layouts: classifier on the north edge, scheduler on the east edge, AXI4-Lite
+  on the south edge west of the template memories, clocks at the southwest corner, test ports on
+  the west edge. The 2:1 derivative's pins are given in its own section.
 * Signals use met1 to met4 only. met5 carries the block's power straps, and the supply pins
   are the met5 strap ends on the west and east edges, where the parent grid connects.
 * The static IR-drop limit of 3% per rail applies to the block alone. In a hierarchy the
@@ -48,8 +49,8 @@ Physical
 Hand-off views
 --------------
 
-Three layouts at 81.92 MHz are handed over here, and the 102.4 MHz speed grade's views are
-listed in its own section below. The frozen design is for the kit as installed. The ECO design is
+Three layouts at 81.92 MHz are handed over here, and the 102.4 MHz speed grade's views and
+the 2:1 derivative's are listed in their own sections below. The frozen design is for the kit as installed. The ECO design is
 for the kit update, which bans seven drive-1 and delay cells and raises met1 to met3 capacitance
 by 12%. The fix is revision 02 of the ECO design, changed on metal alone (see Revision 02). Use
 the frozen design's views with the original kit, and the ECO design's or the fix's with the
@@ -292,6 +293,83 @@ outputs hold the last word read while its port is idle, instead of going unknown
 as the macro model shows them; the block uses a read word only in the cycle after its read, so
 nothing at the block's ports changes. In scan shift every gate is open. The grade's views above
 are those of release 1.4, with the same pins.
+
+Derivative in a 2:1 outline
+---------------------------
+
+``mre_top_wide`` is the part for the wide slot: revision 02 with every SRAM port clock gated, as
+the speed grade of release 1.4, at the mission's clocks on the updated kit, in a die of 3380 um by
+1690 um. Software sees revision 02 (``ID`` 0x4D524502); the outline is a part number, not a
+register revision. Its die, pins, macros, cells, clock tree and wiring are all its own, so its
+views replace the others' entirely. It holds none of the banned masters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Derivative (kit update)
+   * - GDS
+     - ``build/wide/pnr/mre_top.gds``
+   * - DEF
+     - ``build/wide/pnr/11_final.def``
+   * - Abstract LEF (3,380 um by 1,690 um, 286 pins)
+     - ``build/wide/pnr/views/mre_top.lef``
+   * - Liberty at ss_100C_1v60 and ff_n40C_1v95
+     - ``build/wide/pnr/views/mre_top_<corner>.lib``
+   * - Netlist
+     - ``build/wide/pnr/11_final.v``
+   * - SPEF at ss and ff
+     - ``build/wide/pnr/mre_top_<corner>.spef``
+   * - SDC
+     - ``build/wide/pnr/mre_top.sdc``
+
+Pins. The classifier (``cls_*``) is on the west edge and the scheduler (``sch_*``, copies and
+credits) on the east edge, each in the middle third of its edge. On the south edge, the host bus
+(``s_axi_*``) lies from 1421 um to 1659 um, west of the clock entry; ``rst_n``, ``clk``,
+``axi_clk`` and ``axi_rst_n`` stand together at 1679 um to 1701 um, the middle of the edge; the
+test ports (``test_mode``, ``scan_en``, ``scan_in*``, ``scan_out*``) lie from 1722 um to 1808 um,
+east of it. Each interface keeps the order of its pins round the die that the 4:3 layouts have,
+clockwise. Signals use met3 on the west and east edges and met2 on the south edge. Every pin's
+place is in the derivative's pin map (``doc/wide_pins.rst``, written from the final DEF by
+``make wide-pin-map``).
+
+Clocks and budgets are those of the mission, as for the ECO design: ``clk`` 12.207 ns,
+``axi_clk`` 24.414 ns divided by two from it with the 0 to 0.8 ns source window, and the port
+budgets of the table above (5.5 ns on the classifier inputs, 5.0 ns on the scheduler inputs,
+6.1 ns on the scheduler outputs and ``cls_ready``, 10 ns on AXI4-Lite in and out, 5.0 ns and
+6.1 ns on the scan ports in functional mode, 10 ns in shift mode).
+
+The clock enters at the middle of the south edge. The derivative's own insertion, by the
+project's clock report on its extracted layout (run 43, signed off in run 45):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - ss
+     - ff
+   * - ``clk`` mean at the registers
+     - 2.428
+     - 0.907
+   * - ``clk`` latest sink
+     - 2.802
+     - 1.035
+   * - ``axi_clk`` mean at the registers, middle of its source window
+     - 2.314
+     - 1.091
+
+Supply. The pins are the ends of the met5 straps on the west and east edges, 1.6 um wide at a
+27.2 um pitch, 122 ends for each net, 1.7 mm from the die's middle; the block's IR drop was
+computed with every strap end fed as an ideal source. SRAM current is taken at 3 mA (4.8 mW) per
+macro.
+
+Power. The derivative draws 69.7 mW at ss on the sustained workload (sign-off's figure, run 45, with
+4.8 mW per macro): macros 42.4 mW (38.4 mW of them the limits' adder), clock 10.8 mW, sequential
+11.9 mW, combinational 4.7 mW, leakage 0.6 mW. The macros' share rests on their typical,
+select-blind views and is an estimate, and a lighter workload draws less, since an idle port's
+clock does not toggle. As for the grade, a macro's read data hold the last word read while its
+port is idle; the block uses a read word only in the cycle after its read. In scan shift every
+gate is open.
 
 Supply
 ------

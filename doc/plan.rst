@@ -1428,6 +1428,276 @@ gated pins, shift and the reset bypass, and run the mutants of the patch's lines
 reset run also checks every gate enable and gated macro clock known from the second edge under
 reset. ``signoff/mre_top_fast.toml`` keeps the grade's locked limits and slot.
 
+Derivative in a 2:1 outline (release 1.5)
+-----------------------------------------
+
+The node's next chip gives the engine a wide slot, 2:1, with the classifier to the west, the
+scheduler to the east, and the host bus and the clock generator to the south, below the slot's
+middle. The derivative lays the product's current function out anew for that slot and is signed
+off as a fifth configuration, ``mre_top_wide``. The four released configurations stay as they
+are, and their layouts rebuild to the same final DEFs.
+
+Function, clocks and kit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The design stays ``mre_top``: ``rtl/``, then the revision 02 patch, then the grade's power patch,
+the same patch files, applied to a copy in ``build/wide``. It is revision 02 (``ID``
+0x4D524502) with every SRAM port clock gated, as in release 1.4, so the derivative and the grade
+share one netlist function. The outline is a part number, not a register revision.
+
+The clocks, modes and budgets are the mission's, as for ``mre_top_eco``: ``clk`` 81.92 MHz,
+``axi_clk`` 40.96 MHz divided from it, scan shift 20 MHz on every clock, uncertainty 0.35 ns for
+setup and 50 ps for hold, classifier input 5.5 ns, scheduler output 6.1 ns, credit input 5.0 ns,
+AXI4-Lite 10 ns in and out, and the project's own functional budgets for ``cls_ready`` (6.1 ns)
+and the scan ports (5.0 ns in, 6.1 ns out); 10 ns on every port in shift mode. The functional
+SDC is the mission's, ``sdc/mre_top_func.sdc``. The derivative is synthesised at 12.207 ns on the
+updated kit's technology LEF without its seven banned masters; that netlist has no scan and is
+the reference for equivalence. Layout takes the updated kit's LEF, wire RC, extraction rules at
+all three corners and banned masters, as the grade does.
+
+Outline
+~~~~~~~
+
+The slot fixes the die at 3380 um by 1690 um (5,712,200 um2, inside the locked die-area band
+and exactly 2:1). The released floorplan script works the other way, from a core at 45% outward,
+which at 2:1 would give a die of about 3386 um by 1693 um, over the band. For the derivative the
+floorplan stage takes the die as given (``die_size``) and sets the core inside it from the
+measured area, as released: utilization x core = cells + scan + macros + the taps' share of the
+area left free by the macros, with 397,668 um2 of cells, 10,279 flops whose scan twins add
+64,305 um2, and 1,994,830 um2 of macros. At 2:1 that asks for 1669 um of height, and 613 rows
+(1667.36 um) are the most that fit with the released south and north margins of 10.88 um; the
+width that the area then asks for, 3353 um, is more than the 3350.56 um that fit with the
+released 14.72 um margins, so the core takes the widest width on the site grid that fits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivative (run 43)
+     - 4:3 die (released)
+   * - die
+     - 3380.00 x 1690.00 um
+     - 2760.00 x 2070.00 um
+   * - core
+     - 3350.18 x 1667.36 um (613 rows), width over height 2.0093
+     - 2730.56 x 2048.16 um, 1.3332
+   * - margins, west / east / south / north
+     - 14.72 / 15.10 / 10.88 / 11.76 um
+     - 14.72 / 14.72 / 10.88 / 10.96 um
+   * - utilization at floorplan
+     - 45.01%
+     - 44.99% (grade, release 1.4)
+
+The utilization counts cells, scan twins, taps and macros over the core, as the floorplan check
+does. The ratio's tolerance is 0.01, so a core of 3350.18 um leaves 0.0007 of it; 3344.20 um
+(ratio 2.006, 45.09%) would also have served.
+
+Floorplan
+~~~~~~~~~
+
+Data flows west to east along the long axis: the ingress at the west, the walker, sequence
+and header builder in the spine, the head buffers and the arbiter at the east. The macros stand
+in a north row and a south row with their read ports (port 1) facing the spine, and each row's
+port 0 toward its die-edge channel for the table bus. Channels and stand-offs are as released:
+60 um between macros and from the west, east and north core edges, 80 um from the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Row
+     - Orientation
+     - Origin (um, run 43)
+   * - list memory, low (L0)
+     - north, westmost
+     - R180
+     - 391.46, 1198.86
+   * - list memory, high (L1)
+     - north
+     - R180
+     - 1134.82, 1198.86
+   * - sequence table (S)
+     - north
+     - MX
+     - 1878.18, 1198.86
+   * - queue memory, low (Q0)
+     - north, east end
+     - MX
+     - 2621.54, 1198.86
+   * - template memory, low (T0)
+     - south, under L0
+     - MY
+     - 391.46, 93.20
+   * - template memory, high (T1)
+     - south
+     - MY
+     - 931.50, 93.20
+   * - queue memory, high (Q1)
+     - south, east end
+     - R0
+     - 2621.54, 94.86
+   * - group table (G)
+     - west end of the spine
+     - MY
+     - 74.98, 659.00
+
+The queue memories stand one above the other at the east end, their read ports facing the
+head-buffer region between them (683 um by 687 um), which opens onto the scheduler pins.
+The templates stand under the lists, which leaves the middle of the south row, from 1410 um to
+2620 um, to the AXI4-Lite logic, the table port and the clock entry. The settings give the table
+with rules relative to the core's edges and to macros placed before (``east_of`` and ``align``
+join the released ``west_of`` and ``above``).
+
+The first arrangement (run 40) had the plan's orientations, MX in the north row and R0 in the
+south. Its placement put the queue logic, 31,321 of the 36,734 synthesised cells, in a block under
+S and L1 that reached from about 1560 um to 2640 um, west of the head-buffer region and over the
+clock entry, as the plan expected; the head-buffer region itself held little. The worst path at
+placement, with ideal clocks, was the queues' ring count loop at +0.774 ns. The arrangement was
+then judged by its clock and its routing. The port 0 clock pins of the macros west of the clock
+entry lay at their west ends, 1.1 to 1.6 mm from the nearest tree net above their capture
+registers, and came up to 0.75 ns after those registers at ss (limit 0.3 ns); the clock fixes
+below brought every SRAM pin within 0.174 ns with the same orientations (run 41), but global
+routing then had 187 congested edges: 104 in the 60 um channel between the two list memories
+and at its mouth on the spine, where L1's port 0 pins on its west side and both lists' port 0
+wires met, and the rest at the south-east corner of the queue block. Turning those macros about their upright axis (north row R180,
+south row and group table MY) puts port 0's clock, address and control pins on their east sides,
+450 to 680 um nearer the table port and the clock entry, and keeps every read port facing the
+spine. With that, global routing had 5 congested edges, the latest ``clk`` sink came at 2.839 ns
+at ss instead of 3.245 ns, and every SRAM clock pin within 0.128 ns of its captures (run 42).
+
+Pins
+~~~~
+
+Each interface keeps the clockwise order of its pins around the 4:3 die (the ECO's final DEF),
+starting after the widest gap between them, and is spread evenly over its span, each pin on the
+routing track nearest its share: met3 on the west and east edges, met2 on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Span (um from the die's south-west corner)
+   * - ``cls_*`` (66)
+     - west, middle third
+     - 567.46 to 1122.34
+   * - ``sch_*`` (82)
+     - east, middle third
+     - 566.78 to 1123.02
+   * - ``s_axi_*`` (114)
+     - south, west of the clocks
+     - 1421.17 to 1658.99
+   * - ``axi_rst_n``, ``axi_clk``, ``clk``, ``rst_n`` (east to west)
+     - south, middle
+     - 1678.77 to 1701.31
+   * - ``test_mode``, ``scan_en``, ``scan_in*``, ``scan_out*`` (18)
+     - south, east of the clocks
+     - 1722.47 to 1807.57
+
+Clock
+~~~~~
+
+The clock pin at the south middle is at most about 3 mm from any sink. The head-buffer region is
+0.9 to 1.6 mm east of it and the ingress 1.3 to 1.7 mm west, so neither end is the obvious far
+one; balancing is left to the tree builder. The register tree, the gated SRAM pins and the
+``axi_clk`` match follow the grade's stages: the builder's wire model on the kit's maximum rules,
+three tries under fanout bounds of 10, 8 and 6, SRAM feeds of ``clkbuf_16`` from up to seven
+levels above the capture leaves, 40 candidates each.
+
+Three changes came from the runs. The grade keeps the try whose latest register comes earliest;
+here that try spread the registers over 0.54 ns at the tree stage and left the port registers
+0.37 ns from the clock's mean, so the derivative keeps the try whose registers spread least
+(0.25 ns, fanout 8, run 43). The SRAM feeds' repeaters stand up to 800 um apart instead of
+400 um, since on a 1.1 to 1.6 mm feed each ``clkbuf_16`` stage costs about 0.25 ns at ss and
+the wire between them little. The tree's nets are sized up until their estimated slew at ss is
+under 0.33 ns instead of 0.4 ns, since two nets under 0.4 ns on the estimate reached 0.51 ns
+once routed and extracted (the builder's wire model takes the kit's rules, the extraction the
+update's). The ``axi_clk`` match's estimate bias was read off the run before, as for the other
+layouts.
+
+Run 43, by the project's clock report on the extracted layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - ss
+     - ff
+     - Bar
+   * - ``clk`` insertion, latest sink
+     - 2.802
+     - 1.035
+     - 3.5
+   * - skew over registers and SRAM clock pins
+     - 0.412
+     - 0.142
+     - 0.7
+   * - ``clk`` port registers from their clock's mean
+     - 0.161
+     - 0.061
+     - 0.3
+   * - ``axi_clk`` port registers from their clock's mean
+     - 0.012
+     - 0.004
+     - 0.3
+   * - ``axi_clk`` mean against ``clk``'s
+     - 0.114
+     - 0.184
+     - 0.2
+   * - worst SRAM clock pin against its capture registers
+     - 0.121
+     - 0.062
+     - 0.3
+
+The ``axi_clk`` match is narrow at ff: the ``axi_clk`` tree is short and made of cells, whose
+delay falls by a factor of 3.1 to 3.2 from ss to ff, while the long ``clk`` tree's falls by
+2.64, so a chain that balances one corner leaves the other off. The best mix of delay cells was
+predicted at 0.172 ns worst.
+
+Power grid, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the released one: met1 rails, met4 straps, met5 straps crossing every SRAM and
+carrying power only, ending on the west and east edges, where their 122 ends per net are the
+feed points that sign-off's drop analysis takes. They are 1.7 mm from the die's middle.
+
+The released stitching orders chains in bands by height and ends each at the west edge, where
+the 4:3 die's scan pins were. With the derivative's scan pins at the south middle, that would
+leave the 16 scan nets 2 to 3.4 mm long. The derivative orders its chains radially
+(``scan_order radial``): each clock's flops are split by their angle seen from the scan pins'
+centre into as many sectors as it has chains, and a chain runs out through its sector's first
+half ring by ring and back through the second half. The first and last flops of the chains lie
+125 to 856 um from their pins (run 43), the flops of the sectors along the south edge being
+farthest, since the templates and the queue memory stand there. Chains stay eight, seven on
+``clk`` and one on ``axi_clk``, of 1,454 to 1,455 flops and 96 flops.
+
+Spare groups are placed as released, each logic cell within 250 um of a group, with no banned
+master.
+
+Project checks
+~~~~~~~~~~~~~~
+
+The floorplan check and the ECO report were written for the 4:3 slot. The check now takes its
+die ratio and pin rules from the settings (``check_aspect``, ``check_pin_rules``), with the 4:3
+slot's as defaults, so the released calls give the same results; the derivative's settings give
+2:1 and its own pin edges and spans. The ECO report's new-layout mode can compare banned cells and
+spares' masters only (``--compare banned``), with die and pins as information; the released
+calls keep the slot comparison. On the derivative's layout, each must fail once against the 4:3
+targets: ``make wide-check-floorplan-selftest`` runs the check with the derivative's check lines
+taken out of a copy of its settings and must name the die ratio and the pin sides, and ``make
+wide-eco-report-selftest`` runs the report with the slot comparison and must fail on the die.
+
+Sign-off
+~~~~~~~~
+
+``signoff/mre_top_wide.toml`` includes the locked limits and has no [frozen] table: die, pins,
+macros and every layer are new. Equivalence compares the derivative's netlist with its RTL
+resynthesised without scan, scan listed as inserted at layout; ``rtl`` reads the patched RTL.
+Every check runs in ``func`` and ``shift`` at ss, tt and ff, power at ss with 4.8 mW per SRAM,
+IR, DRC, LVS, antennas, throughput (3.0 cycles per copy, 27.3 M copies/s), first copy within 14
+cycles, macro area, and the die-area and aspect goals. Power is reported at ss on the workload
+with release 1.4's breakdown, and has no bar of its own.
+
 Verification plan
 -----------------
 
