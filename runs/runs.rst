@@ -411,13 +411,100 @@ design area with macros after routing.
      - 0
      - 660,979 / 661,418 / 661,418 cells
      - release 1.4
+   * - 39
+     - 01be96b
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone beside the checkout, the four
+       released configurations against the lock that holds the derivative's limits
+     - see ``release_1_4.rst``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release 1.4
+   * - 40
+     - 9ce071c (settings as named)
+     - derivative: layout and clock report, the plan's orientations and the grade's clock
+       settings; clock report failed (skew 1.028 ns, port registers 0.366 ns, four SRAM pins up
+       to 0.747 ns, ``axi_clk`` 0.217 ns at ff)
+     - +1.546 (placed +0.774)
+     - 0
+     - +0.152
+     - 105
+     - 0
+     - 2,748,988 design after fill
+     - derivative
+   * - 41
+     - 9ce071c (settings as named)
+     - derivative: SRAM feed repeaters 800 um apart, tree try of least spread; clock report
+       passed; one tree net 0.51 ns extracted
+     - +1.761
+     - 0
+     - +0.163
+     - 187
+     - 0
+     - 2,729,938 design after fill
+     - derivative
+   * - 42
+     - 9ce071c (settings as named)
+     - derivative: west macros turned (R180, MY); clock report passed; one tree net 0.51 ns
+     - +1.840 (placed +0.229)
+     - 0
+     - +0.177
+     - 5
+     - 0
+     - 2,726,706 design after fill
+     - derivative
+   * - 43
+     - 9ce071c
+     - derivative: tree slew target 0.33 ns, ``axi_clk`` bias of the tree; the project's checks
+       and their selftests pass
+     - +1.495 (placed +0.229)
+     - 0
+     - +0.162
+     - 2
+     - 0
+     - 2,730,344 design after fill
+     - derivative
+   * - 44
+     - 9ce071c
+     - sign-off of ``mre_top_wide``: every check passed but ``record`` (no row yet)
+     - +1.690
+     - 0
+     - +0.160
+     - 
+     - 0
+     - 678,043 cells
+     - derivative
+   * - 45
+     - 9ce071c, recorded at 190b619
+     - ``signoff run --record`` of ``mre_top_wide``: SIGNOFF PASS, 29 passed
+     - +1.690
+     - 0
+     - +0.160
+     - 
+     - 0
+     - 678,043 cells
+     - derivative
+   * - 46
+     - 40b858c
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone beside the checkout, the five
+       configurations
+     - see ``release_1_5.rst``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release 1.5
 
 The records are in this folder: ``queue_count.rst``, ``placement.rst``, ``clock_tree.rst``,
 ``first_signoff.rst``, ``signoff.rst`` (run 10), ``signoff_4x3.rst`` (runs 12 to 14), ``eco.rst``
 (runs 15 to 17), ``release.rst`` (run 18), ``spares.rst`` (run 19), ``release_1_1.rst``
 (run 20), ``fix.rst`` (runs 21 and 22), ``release_1_2.rst`` (run 23), ``fast.rst`` (the speed
 grade, runs 24 to 28), ``release_1_3.rst`` (run 29), ``power.rst`` (the grade's power recovery,
-runs 30 to 36) and ``release_1_4.rst`` (runs 37 and 38). ``signoff.csv`` holds the figures that run 19 wrote with ``signoff run --record``
+runs 30 to 36), ``release_1_4.rst`` (runs 37 to 39), ``wide.rst`` (the 2:1 derivative, runs 40
+to 45) and ``release_1_5.rst`` (run 46). ``signoff.csv`` holds the figures that run 19 wrote with ``signoff run --record``
 (the ECO's renewed after the enable fix), which the sign-off's ``record`` check compared in
 run 20. Release 1.0's figures, written by runs 14 and 17 and compared in run 18, stay in that
 file's history at commit 1878a50. ``placed.png`` is from run 14, and detailed placement is
@@ -427,4 +514,6 @@ unchanged since. ``routed.png``, ``spares.png`` (the spare groups highlighted an
 fix's figures in ``signoff.csv`` were written by run 22, and the speed grade's by run 36 (run 28's
 for release 1.3 stay in that file's history at commit 3d962ed). ``fast_placed.png`` and ``fast_routed.png`` are the speed grade's placed and routed
 layouts of run 26 (release 1.3), and ``fast_power_routed.png`` its routed layout of run 36
-(release 1.4).
+(release 1.4). The derivative's figures in ``signoff.csv`` were written by run 45;
+``wide_placed_first.png`` is its placement in run 40, and ``wide_placed.png`` and
+``wide_routed.png`` its placed and routed layouts of run 43 (release 1.5).
