@@ -54,7 +54,7 @@ Causes, read off the tree stage's log and its three tries:
 - The port 0 clock pins of the macros west of the clock entry stand at their west ends, 1.1 to
   1.6 mm from the nearest tree net above their capture registers. Every candidate feed took three
   to five ``clkbuf_16`` repeaters 400 um apart, about 0.25 ns each at ss, and the best reached
-  the list memory's port 0 pin at 3.15 ns against its captures' 2.65 ns.
+  the low list memory's port 0 pin at 3.145 ns against its captures' 2.448 ns at the tree stage.
 - The grade keeps the tree try whose latest register comes earliest. Here that was the try with
   fanout bound 10, whose registers spread from 2.153 to 2.689 ns at the tree stage; the try with
   bound 6 spread 0.145 ns. The port registers and the skew bar follow the spread.
@@ -93,7 +93,8 @@ Run 43: tree slew target 0.33 ns, ``axi_clk`` bias of this tree
 Tree drivers are sized up until their estimated load slew at ss is under 0.33 ns (140 drivers
 sized; 3 nets of the queue entries' gated trees stayed over 0.33 ns with their largest
 inverter, none split), and the ``axi_clk`` estimate bias is the one read off run 42's tree, {-0.030 0.042}
-(extracted less estimated, ss and ff). This is the layout of commit 9ce071c and of the release.
+(extracted less estimated, ss and ff). This is the layout of commit 9ce071c and of the release;
+its final DEF has sha256 049882bc2fbe7dc2....
 
 Placed timing with ideal clocks was met by +0.229 ns, again on the queues' ring count loop, whose
 placement changed with the macros' orientation; after the tree, repair and routing no ``clk``
