@@ -133,7 +133,8 @@ $(PNR_OUT)/hash/clock_tree.sha: flow/clock_tree.tcl $(FLOW_COMMON) $(PNR_OUT)/6_
 # A variant may build the tree under several fanout bounds side by side and keep the one whose
 # latest clk register comes earliest, since the builder's trunk turns on the placement.
 CLOCK_TREE_FANOUTS ?=
-# A variant may keep the try whose registers spread least instead (spread).
+# A variant may keep the try whose registers spread least instead (spread). Neither variable is
+# in the stage's sums, so a variant that sets them names its make file in PNR_SETTINGS_INPUTS.
 CLOCK_TREE_PICK ?=
 CLOCK_TRIES := $(PNR_OUT)/clock_tries
 

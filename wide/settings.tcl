@@ -31,8 +31,8 @@ set core_min_margin {14.72 10.88}
 # The macros west of the clock entry are turned about their upright axis (north row R180, south row
 # and group table MY), which puts port 0's clock, address and control pins on their east sides,
 # 450 to 680 um nearer the table port and the clock entry. In the plan's orientation (MX and R0
-# throughout) those port 0 clock pins came 0.41 to 0.75 ns after their capture registers at ss,
-# fed over 1.1 to 1.6 mm from the tree, and global routing had 187 congested edges against 5.
+# throughout) global routing had 187 congested edges against 5, most in the channel between the
+# lists where L1's port 0 pins stood, and the latest clk sink came 0.4 ns later at ss.
 set plan_core_height 1667.36
 set macros {
     u_queue_ram_lo  sky130_sram_2kbyte_1rw1r_32x512_8  MX    {east 60}                    {north 60}
@@ -104,9 +104,9 @@ set clock_net_slew 0.33
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_16
 set sram_clock_tries 40
 set sram_clock_levels 7
-# The far macros' port 0 pins lie 1.1 to 1.6 mm from the nearest tree net above their capture
-# registers. Repeaters 400 um apart put four or five clkbuf_16 stages of about 0.25 ns each at ss
-# on that way and left them 0.41 to 0.75 ns after their captures; the wire between them adds
+# The far macros' port 0 pins lay 1.0 to 1.6 mm from the nearest tree net above their capture
+# registers. Repeaters 400 um apart put three or four clkbuf_16 stages of about 0.25 ns each at ss
+# on that way and left the pins 0.41 to 0.75 ns after their captures. The wire between them adds
 # little, so they stand up to 800 um apart.
 set sram_repeater_distance 800
 
