@@ -13,7 +13,7 @@ rules, rows R6-1 to R6-8 from a reading of the plan of the 102.4 MHz speed grade
 Liberty and Verilog model, and rows W-1 to W-6 from one reading of the plan's section on the
 2:1 derivative (release 1.5) against the requirements, the rest of the plan, the locked limits and
 the released floorplan, power-grid and scan-stitch scripts, settings, constraints, sign-off
-configurations, floorplan check and ECO report, before anything of the derivative was run.
+configurations, floorplan check and ECO report.
 
 .. list-table::
    :header-rows: 1
@@ -486,8 +486,10 @@ configurations, floorplan check and ECO report, before anything of the derivativ
        edges and spans, and a banned-cells-only comparison. The released calls are unchanged.
      - ``make wide-check-floorplan-selftest`` and ``wide-eco-report-selftest`` on the
        derivative's layout, against the 4:3 targets
-     - both pass on the derivative's final layout; against the 4:3 targets the check fails
-       the die ratio and 201 pins, and the report fails on "die area differs" (run 43)
+     - the floorplan check passes on the derivative's placed layout and the ECO report on its
+       final layout; against the 4:3 targets the check fails the die ratio and 201 pins (every
+       host-bus pin lies beyond the 4:3 AXI span as well), and the report fails on "die area
+       differs" (run 43)
      - closed
    * - W-3
      - Once the derivative's limits are in the lock, ``signoff lock`` fails in every
@@ -497,15 +499,17 @@ configurations, floorplan check and ECO report, before anything of the derivativ
      - The copy landed first, on its own (commit 01be96b); the release notes say that a released
        commit is checked against the lock of its own time.
      - sign-off ``lock`` in every configuration, and CI
-     - LOCK PASS in every configuration from commit 01be96b; CI passed at 9ce071c (988 s)
+     - ``lock`` passes in the four released configurations at 01be96b (run 39) and in the
+       derivative (runs 45 and 46); CI passed at 9ce071c (988 s)
      - closed
    * - W-4
      - The plan called the east cluster farther from the south-middle clock pin than the
        ingress; by its own arrangement the head buffers are 0.9 to 1.6 mm east and the ingress
        1.3 to 1.7 mm west, so delay added on that premise would go the wrong way.
      - minor
-     - The plan's sentence is corrected and balancing is left to the tree builder, as for the
-       grade; the derivative keeps the tree try whose registers spread least.
+     - The plan's section gives both distances, names neither end the far one and leaves
+       balancing to the tree builder, as for the grade; the derivative keeps the tree try whose
+       registers spread least.
      - ``make wide-clock-report`` at ss and ff on the extracted layout
      - passes at ss and ff: insertion 2.802 / 1.035 ns, skew 0.412 / 0.142 ns, port registers
        0.161 / 0.061 ns, SRAM pins within 0.121 / 0.062 ns, ``axi_clk`` 0.114 / 0.184 ns (run 43);
@@ -519,8 +523,8 @@ configurations, floorplan check and ECO report, before anything of the derivativ
      - The queue logic is planned to extend west under S, and the AXI logic and table port sit
        west of the clock pins, whose gap the templates' place under the lists leaves open.
      - the placed picture and the worst paths at placement
-     - the queue logic placed from about 1560 um to 2640 um under S and L1, over the clock
-       entry, the AXI logic and table port in the south row's gap; worst placed path the
+     - the head-buffer region as built is 683 um by 687 um; the queue logic placed from about
+       1560 um to 2640 um under S and L1, over the clock entry, the AXI logic and table port in the south row's gap; worst placed path the
        queues' ring count loop, +0.229 ns with ideal clocks (run 43)
      - closed
    * - W-6

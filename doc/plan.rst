@@ -1464,10 +1464,11 @@ which at 2:1 would give a die of about 3386 um by 1693 um, over the band. For th
 floorplan stage takes the die as given (``die_size``) and sets the core inside it from the
 measured area, as released: utilization x core = cells + scan + macros + the taps' share of the
 area left free by the macros, with 397,668 um2 of cells, 10,279 flops whose scan twins add
-64,305 um2, and 1,994,830 um2 of macros. At 2:1 that asks for 1669 um of height, and 613 rows
-(1667.36 um) are the most that fit with the released south and north margins of 10.88 um; the
-width that the area then asks for, 3353 um, is more than the 3350.56 um that fit with the
-released 14.72 um margins, so the core takes the widest width on the site grid that fits:
+64,305 um2, and 1,994,830 um2 of macros, a core of 5,590,845 um2. At 2:1 that asks for 1672 um
+of height, and 613 rows (1667.36 um) are the most that fit with the released south margin of
+10.88 um on both sides (the released north margin is 10.96 um). The width that the area then asks
+for, 3353 um, is more than the 3350.56 um that fit with the released 14.72 um margins, so the
+core takes the widest width on the site grid that fits:
 
 .. list-table::
    :header-rows: 1
@@ -1551,10 +1552,11 @@ join the released ``west_of`` and ``above``).
 The first arrangement (run 40) had the plan's orientations, MX in the north row and R0 in the
 south. Its placement put the queue logic, 31,321 of the 36,734 synthesised cells, in a block under
 S and L1 that reached from about 1560 um to 2640 um, west of the head-buffer region and over the
-clock entry, as the plan expected; the head-buffer region itself held little. The worst path at
-placement, with ideal clocks, was the queues' ring count loop at +0.774 ns. The arrangement was
+clock entry, as the plan expected; the head-buffer region itself held little. The worst paths at
+placement, with ideal clocks, were the queues' one-cycle loops, from ``issue_valid`` to the refill
+pick at +0.774 ns and the ring count at +0.781 ns. The arrangement was
 then judged by its clock and its routing. The port 0 clock pins of the macros west of the clock
-entry lay at their west ends, 1.1 to 1.6 mm from the nearest tree net above their capture
+entry lay at their west ends, 1.0 to 1.6 mm from the nearest tree net above their capture
 registers, and came up to 0.75 ns after those registers at ss (limit 0.3 ns); the clock fixes
 below brought every SRAM pin within 0.174 ns with the same orientations (run 41), but global
 routing then had 187 congested edges: 104 in the 60 um channel between the two list memories
@@ -1608,7 +1610,7 @@ Three changes came from the runs. The grade keeps the try whose latest register 
 here that try spread the registers over 0.54 ns at the tree stage and left the port registers
 0.37 ns from the clock's mean, so the derivative keeps the try whose registers spread least
 (0.25 ns, fanout 8, run 43). The SRAM feeds' repeaters stand up to 800 um apart instead of
-400 um, since on a 1.1 to 1.6 mm feed each ``clkbuf_16`` stage costs about 0.25 ns at ss and
+400 um, since on a 1.0 to 1.6 mm feed each ``clkbuf_16`` stage costs about 0.25 ns at ss and
 the wire between them little. The tree's nets are sized up until their estimated slew at ss is
 under 0.33 ns instead of 0.4 ns, since two nets under 0.4 ns on the estimate reached 0.51 ns
 once routed and extracted (the builder's wire model takes the kit's rules, the extraction the

@@ -5,9 +5,14 @@ The derivative, ``mre_top_wide``, is revision 02 with the grade's SRAM port gati
 at 12.207 ns on the updated kit and laid out by the project's stages in a die of 3380 um by
 1690 um. Runs 40 to 43 are layouts in the checkout, each from the stage that its change touched,
 judged at placement and then on the extracted layout by the project's clock report; run 44 is
-the first sign-off of ``mre_top_wide`` and run 45 the sign-off with ``--record``. Runs 40 to 42 took settings files that source
-``wide/settings.tcl`` and change only what each run's section names; runs 40 and 41 were laid out
-again after run 43 to read all their figures, and came out the same. Timing in the flow is at ss and ff with scan flops, clock
+the first sign-off of ``mre_top_wide`` and run 45 the sign-off with ``--record``. Runs 40 to 42 took settings files outside the repository that
+source ``wide/settings.tcl`` as it then stood and change what each run's section names: run 40
+the plan's orientations, 400 um feed repeaters, a 0.4 ns tree slew target, the grade's
+``axi_clk`` bias and the try with the earliest latest register; run 41 as run 40 with 800 um
+repeaters and the try of least spread; run 42 as run 41 with the west macros turned. Runs 40 and
+41 were laid out again after run 43 with those settings to read all their figures; the figures
+logged the first time (run 40's clock report, run 41's clock report and slacks) came out the
+same. Timing in the flow is at ss and ff with scan flops, clock
 gates, 5% OCV, 10% on the SRAMs and 0.35 ns of setup uncertainty.
 
 Synthesis and floorplan
@@ -36,7 +41,7 @@ settings. The placement (``wide_placed_first.png``) put the queue logic in one b
 1560 um to 2640 um under S and L1, over the clock entry, with the head-buffer region between the
 queue memories nearly empty, as the plan's W-5 note expected. Placed timing with ideal clocks was
 met by +0.774 ns; the worst paths were the queues' one-cycle loops (``issue_valid`` to
-``refill_pick``, ``ring_count``). Extracted: setup +1.546 ns at ss, hold +0.152 ns at ff, 105
+``refill_pick`` +0.774 ns, ``ring_count`` +0.781 ns). Extracted: setup +1.546 ns at ss, hold +0.152 ns at ff, 105
 congested global-route edges. The clock report failed six bars at ss and one at ff:
 
 .. code-block:: text
@@ -51,9 +56,10 @@ congested global-route edges. The clock report failed six bars at ss and one at 
 
 Causes, read off the tree stage's log and its three tries:
 
-- The port 0 clock pins of the macros west of the clock entry stand at their west ends, 1.1 to
-  1.6 mm from the nearest tree net above their capture registers. Every candidate feed took three
-  to five ``clkbuf_16`` repeaters 400 um apart, about 0.25 ns each at ss, and the best reached
+- The port 0 clock pins of the macros west of the clock entry stand at their west ends, 1.0 to
+  1.6 mm from the nearest tree net above their capture registers. The candidate feeds took one to
+  five ``clkbuf_16`` repeaters 400 um apart, about 0.25 ns each at ss, the kept ones two or
+  three, and the best reached
   the low list memory's port 0 pin at 3.145 ns against its captures' 2.448 ns at the tree stage.
 - The grade keeps the tree try whose latest register comes earliest. Here that was the try with
   fanout bound 10, whose registers spread from 2.153 to 2.689 ns at the tree stage; the try with
