@@ -414,13 +414,14 @@ design area with macros after routing.
    * - 39
      - 01be96b
      - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone beside the checkout, the four
-       released configurations against the lock that holds the derivative's limits
-     - see ``release_1_4.rst``
+       released configurations against the lock that holds the derivative's limits: SIGNOFF PASS
+       for all four, final DEFs as release 1.2 and run 36
+     - +1.519 / +1.363 / +1.363 / +0.709
+     - 0
+     - +0.147 / +0.148 / +0.148 / +0.157
      - 
-     - 
-     - 
-     - 
-     - 
+     - 0
+     - 660,979 / 661,418 / 661,418 / 671,190 cells
      - release 1.4
    * - 40
      - 9ce071c (settings as named)
