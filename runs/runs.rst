@@ -498,6 +498,19 @@ design area with macros after routing.
      - 
      - 
      - release 1.5
+   * - 47
+     - 447eeb1
+     - ``make signoff SIGNOFF_FLAGS=--record`` in the checkout: SIGNOFF PASS ``mre_top`` with its
+       recorded figures unchanged, then stopped in the ECO's sign-off to leave the machine to run
+       46; the derivative's recorded figures are run 45's, and run 39 compared those of the
+       ECO, the fix and the grade
+     - +1.519
+     - 0
+     - +0.147
+     - 
+     - 0
+     - 660,979 cells
+     - release 1.5
 
 The records are in this folder: ``queue_count.rst``, ``placement.rst``, ``clock_tree.rst``,
 ``first_signoff.rst``, ``signoff.rst`` (run 10), ``signoff_4x3.rst`` (runs 12 to 14), ``eco.rst``
@@ -505,7 +518,7 @@ The records are in this folder: ``queue_count.rst``, ``placement.rst``, ``clock_
 (run 20), ``fix.rst`` (runs 21 and 22), ``release_1_2.rst`` (run 23), ``fast.rst`` (the speed
 grade, runs 24 to 28), ``release_1_3.rst`` (run 29), ``power.rst`` (the grade's power recovery,
 runs 30 to 36), ``release_1_4.rst`` (runs 37 to 39), ``wide.rst`` (the 2:1 derivative, runs 40
-to 45) and ``release_1_5.rst`` (run 46). ``signoff.csv`` holds the figures that run 19 wrote with ``signoff run --record``
+to 45) and ``release_1_5.rst`` (runs 46 and 47). ``signoff.csv`` holds the figures that run 19 wrote with ``signoff run --record``
 (the ECO's renewed after the enable fix), which the sign-off's ``record`` check compared in
 run 20. Release 1.0's figures, written by runs 14 and 17 and compared in run 18, stay in that
 file's history at commit 1878a50. ``placed.png`` is from run 14, and detailed placement is
