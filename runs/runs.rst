@@ -490,8 +490,9 @@ design area with macros after routing.
    * - 46
      - 40b858c
      - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone beside the checkout, the five
-       configurations
-     - see ``release_1_5.rst``
+       configurations: SIGNOFF PASS ``mre_top``, ``mre_top_eco``, ``mre_top_fix``, then ended
+       in the grade's sign-off when the machine was shut down; log lost
+     - 
      - 
      - 
      - 
@@ -511,6 +512,29 @@ design area with macros after routing.
      - 0
      - 660,979 cells
      - release 1.5
+   * - 48
+     - 61c7f1d
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone beside the checkout, 181 min:
+       SIGNOFF PASS for the five configurations, ``lock`` and ``record`` passing in each; final
+       DEFs 0379ba9e, 6530b7ba, 60461491, 1fc93290 and 049882bc, as released and as run 43
+     - +1.690 (``mre_top_wide``)
+     - 0
+     - +0.160
+     - 
+     - 0
+     - 678,043 cells
+     - release 1.5
+   * - 49
+     - 61c7f1d
+     - ``make signoff SIGNOFF_FLAGS=--record`` in the checkout beside run 48, 181 min: SIGNOFF
+       PASS for the five configurations; ``signoff.csv`` unchanged, the same final DEFs
+     - +1.690 (``mre_top_wide``)
+     - 0
+     - +0.160
+     - 
+     - 0
+     - 678,043 cells
+     - release 1.5
 
 The records are in this folder: ``queue_count.rst``, ``placement.rst``, ``clock_tree.rst``,
 ``first_signoff.rst``, ``signoff.rst`` (run 10), ``signoff_4x3.rst`` (runs 12 to 14), ``eco.rst``
@@ -518,7 +542,7 @@ The records are in this folder: ``queue_count.rst``, ``placement.rst``, ``clock_
 (run 20), ``fix.rst`` (runs 21 and 22), ``release_1_2.rst`` (run 23), ``fast.rst`` (the speed
 grade, runs 24 to 28), ``release_1_3.rst`` (run 29), ``power.rst`` (the grade's power recovery,
 runs 30 to 36), ``release_1_4.rst`` (runs 37 to 39), ``wide.rst`` (the 2:1 derivative, runs 40
-to 45) and ``release_1_5.rst`` (runs 46 and 47). ``signoff.csv`` holds the figures that run 19 wrote with ``signoff run --record``
+to 45) and ``release_1_5.rst`` (runs 46 to 49). ``signoff.csv`` holds the figures that run 19 wrote with ``signoff run --record``
 (the ECO's renewed after the enable fix), which the sign-off's ``record`` check compared in
 run 20. Release 1.0's figures, written by runs 14 and 17 and compared in run 18, stay in that
 file's history at commit 1878a50. ``placed.png`` is from run 14, and detailed placement is
