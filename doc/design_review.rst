@@ -472,9 +472,8 @@ configurations, floorplan check and ECO report.
        the core inside it from the measured area, with at least the released margins and its
        ratio within 0.01 of 2 (``core_aspect_tolerance``, ``core_min_margin``).
      - sign-off's die-area and aspect goals on ``mre_top_wide``; ``make wide-check-floorplan``
-     - die 3380.00 x 1690.00 um (5,712,200 um2, ratio 2.0000), core 3350.18 x 1667.36 um
+     - closed: die 3380.00 x 1690.00 um (5,712,200 um2, ratio 2.0000), core 3350.18 x 1667.36 um
        (2.0093), 45.01% at the floorplan; goals and check pass (runs 43 and 45)
-     - closed
    * - W-2
      - The floorplan check holds a 4:3 aspect and the old pin edges after it reads the settings,
        so about 88 ports would be reported misplaced, and the ECO report's new-layout call
@@ -486,11 +485,10 @@ configurations, floorplan check and ECO report.
        edges and spans, and a banned-cells-only comparison. The released calls are unchanged.
      - ``make wide-check-floorplan-selftest`` and ``wide-eco-report-selftest`` on the
        derivative's layout, against the 4:3 targets
-     - the floorplan check passes on the derivative's placed layout and the ECO report on its
+     - closed: the floorplan check passes on the derivative's placed layout and the ECO report on its
        final layout; against the 4:3 targets the check fails the die ratio and 201 pins (every
        host-bus pin lies beyond the 4:3 AXI span as well), and the report fails on "die area
        differs" (run 43)
-     - closed
    * - W-3
      - Once the derivative's limits are in the lock, ``signoff lock`` fails in every
        configuration until the project holds an equal copy, and commits before that copy fail
@@ -499,9 +497,9 @@ configurations, floorplan check and ECO report.
      - The copy landed first, on its own (commit 01be96b); the release notes say that a released
        commit is checked against the lock of its own time.
      - sign-off ``lock`` in every configuration, and CI
-     - ``lock`` passes in the four released configurations at 01be96b (run 39) and in the
-       derivative (runs 45 and 46); CI passed at 9ce071c (988 s)
-     - closed
+     - closed: ``lock`` passes in the four released configurations at 01be96b (run 39) and in the
+       derivative (run 45), and in all five configurations in runs 48 and 49 at 61c7f1d; CI passed at
+       9ce071c (988 s)
    * - W-4
      - The plan called the east cluster farther from the south-middle clock pin than the
        ingress; by its own arrangement the head buffers are 0.9 to 1.6 mm east and the ingress
@@ -511,10 +509,9 @@ configurations, floorplan check and ECO report.
        balancing to the tree builder, as for the grade; the derivative keeps the tree try whose
        registers spread least.
      - ``make wide-clock-report`` at ss and ff on the extracted layout
-     - passes at ss and ff: insertion 2.802 / 1.035 ns, skew 0.412 / 0.142 ns, port registers
+     - closed: passes at ss and ff: insertion 2.802 / 1.035 ns, skew 0.412 / 0.142 ns, port registers
        0.161 / 0.061 ns, SRAM pins within 0.121 / 0.062 ns, ``axi_clk`` 0.114 / 0.184 ns (run 43);
        the first tree, kept by its latest register, failed (run 40)
-     - closed
    * - W-5
      - The region between the queue memories (about 740 um by 670 um) holds the head buffers
        but not the arbiter, output mux, credit counters and skid buffer, which would spill into
@@ -523,10 +520,9 @@ configurations, floorplan check and ECO report.
      - The queue logic is planned to extend west under S, and the AXI logic and table port sit
        west of the clock pins, whose gap the templates' place under the lists leaves open.
      - the placed picture and the worst paths at placement
-     - the head-buffer region as built is 683 um by 687 um; the queue logic placed from about
+     - closed: the head-buffer region as built is 683 um by 687 um; the queue logic placed from about
        1560 um to 2640 um under S and L1, over the clock entry, the AXI logic and table port in the south row's gap; worst placed path the
        queues' ring count loop, +0.229 ns with ideal clocks (run 43)
-     - closed
    * - W-6
      - The released scan stitching ends every chain at the west edge, where the 4:3 die's scan
        pins were; with the derivative's scan pins on the south edge the 16 scan nets would run 2
@@ -535,6 +531,5 @@ configurations, floorplan check and ECO report.
      - The derivative orders its chains radially from the scan pins' centre, out through one
        half of a sector and back through the other, so both ends lie near the pins.
      - shift-mode timing in sign-off and ``make wide-scan-sim`` on the final netlist
-     - chains end 125 to 856 um from their pins; shift setup +20.586 ns at ss, hold
+     - closed: chains end 125 to 856 um from their pins; shift setup +20.586 ns at ss, hold
        +0.160 ns at ff (run 45); scan shift passes through all eight chains (run 43)
-     - closed
