@@ -72,7 +72,7 @@ and after routing the same path's launch register sat 0.289 ns after its capture
 the grade's timing repair aims at +0.5 ns, the floor that recovery must keep, in place of 0.1 ns.
 
 Trial 2: table port counters gated, repair at 0.5 ns (run 32)
-------------------------------------------------------------
+-------------------------------------------------------------
 
 The five event counters of the table port (160 flops, 0.50 mW) loaded at 14% of the cycles at
 most, so each got a gate on its event pulse. Extracted setup came to +0.835 ns, and sign-off's
