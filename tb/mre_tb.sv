@@ -1514,6 +1514,52 @@ module mre_tb;
     axi_check(write_address);
   endtask
 
+  // A write and a read offered together while a reset holds the AXI readies low, and kept offered.
+  // The write goes first when the slave takes them after the reset.
+  task automatic reset_write_read(bit core_side);
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] data;
+    int write_outcome;
+    int read_outcome;
+    longint write_done;
+    longint read_done;
+    string which;
+    if (core_side)
+      which = "core";
+    else
+      which = "AXI";
+    axi_lock();
+    fork
+      begin
+        if (core_side)
+          core_reset_pulse(rnd_range(8, 12));
+      end
+      begin
+        if (core_side)
+          wait_cycles(6);
+        else
+          axi_reset_pulse(rnd_range(4, 6));
+        fork
+          begin
+            axi_write_raw(16'h0000, rnd(), 4'hF, 0, 0, 0, write_response, write_outcome, 0);
+            write_done = cycle;
+          end
+          begin
+            axi_read_raw(16'h0000, 0, 0, data, read_response, read_outcome, -1, 0);
+            read_done = cycle;
+          end
+        join
+      end
+    join
+    axi_unlock();
+    if (read_done <= write_done)
+      fail($sformatf("after the %s reset, the read offered with a write during it finished first", which));
+    if (read_response !== 2'b00 || write_response !== 2'b10)
+      fail($sformatf("after the %s reset: write to ID answered %b, read of ID %b", which, write_response,
+                     read_response));
+  endtask
+
   // 64-BIT ENTRIES
   task automatic write_entry64(int table_id, int index, logic [63:0] value);
     logic [15:0] base;
@@ -2201,6 +2247,12 @@ module mre_tb;
     axi_check(16'h1000 + target_groups[6] * 4);
     recover_core(0);
 
+    // a write and a read offered together during the reset
+    for (int k = 0; k < 2; k++) begin
+      reset_write_read(1);
+      recover_core(k % 2);
+    end
+
     // resets in the middle of traffic, then traffic to every queue
     ready_percent = 70;
     drain_percent = 60;
@@ -2342,6 +2394,12 @@ module mre_tb;
       background_on = 0;
       wait_cycles(2);
       checkpoint($sformatf("AXI resets, round %0d", round));
+    end
+
+    // a write and a read offered together from the first edge after the reset pin rises
+    for (int k = 0; k < 2; k++) begin
+      reset_write_read(0);
+      settle_pending();
     end
 
     // a response held waiting by the master when the AXI reset comes
