@@ -98,6 +98,8 @@ module mre_axi (
   assign core_blocked = core_rst | core_rst_seen;
 
   // NEXT STATE
+  // A read is armed only in a cycle in which the write readies are high, so that a write offered
+  // together with it is taken first, also in the first cycles after either reset.
   always_comb begin
     state_next        = state;
     address_held_next = address_held;
@@ -110,7 +112,7 @@ module mre_axi (
           state_next = ISSUE;
         end else if (aw_fire || w_fire) begin
           state_next = WRITE_COLLECT;
-        end else if (s_axi_arvalid) begin
+        end else if (s_axi_arvalid && s_axi_awready && s_axi_wready) begin
           state_next = READ_ARM;
         end
       end
