@@ -9,7 +9,7 @@ The scheduler returns credits per output queue. Software programs the tables and
 counters over AXI4-Lite on a clock of half the core frequency.
 
 This document states everything that is visible at the ports and registers. The parameter
-``NUM_QUEUES`` (default 32, legal 24 to 48) sets the number of output queues.
+``NUM_QUEUES`` (default 45, legal 24 to 48) sets the number of output queues.
 
 Two revisions exist. Revision 01 is the block as first made. Revision 02 is the same block with a
 change made on metal layers alone: a drop flag in ``STATUS`` and the revision number in ``ID``.
@@ -116,7 +116,8 @@ Clocks and ports
 Every transfer on a valid/ready pair takes place at a rising clock edge at which both are high.
 All outputs are driven from registers. The AXI ready and valid outputs pass through one AND gate
 with the synchronized AXI reset, so that they fall in the cycle the AXI logic enters reset. ``cls_ready`` and ``sch_valid`` are low while the core is
-in reset, and the AXI ready signals are low while either reset is active.
+in reset, and the AXI ready signals are low while the AXI reset is active, and during a core reset
+as section Resets gives.
 
 Port budgets and electrical environment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -191,7 +192,9 @@ Classifier descriptor
      - Group index
 
 ``cls_ready`` is high while the four-entry ingress FIFO has room, the core is out of reset and
-``CTRL.ENABLE`` is set.
+``CTRL.ENABLE`` is set. The classifier may withdraw an offer that has not been taken. A descriptor
+leaves the FIFO when the walker starts its packet, so four more are taken behind a packet that
+waits for queue room.
 
 Tables
 ------
@@ -227,7 +230,7 @@ Replication list (512 entries of 64 bits, low and high word)
    * - low 28:20
      - Sequence index (entry of the sequence table used by this DSID)
    * - low 31:29
-     - Reserved
+     - Reserved, stored and read back, not used
    * - high 5:0
      - Output queue
    * - high 13:6
@@ -237,7 +240,7 @@ Replication list (512 entries of 64 bits, low and high word)
    * - high 23
      - Last member
    * - high 31:24
-     - Reserved
+     - Reserved, stored and read back, not used
 
 Sequence table (512 entries of 32 bits): bits 15:0 hold the next packet sequence number of the
 DSIDs that use the entry. Bits 31:16 are written as zero by the engine.
@@ -336,19 +339,22 @@ at most (D + 2) div 3 whole copies. A copy is admitted to its queue only if thre
 otherwise the replication pipeline waits (head-of-line blocking) until the queue drains.
 
 The engine keeps one credit counter per queue, counted in whole copies. A copy is sent only when
-its queue holds a credit, which it uses when the copy is granted. The arbiter is round-robin over
-the queues that hold a whole copy and a credit, and a granted copy is sent whole.
+its queue holds a credit, which it uses when the copy is granted. The arbiter is round-robin, in
+increasing queue number from the queue after the last one granted, over the queues that hold a
+whole copy and a credit, and a granted copy is sent whole.
 
 Credit rules:
 
 * Credits are counted only while ``sch_link_up`` is high. A credit returned while it is low is
-  ignored without counting.
+  ignored and not counted in ``CREDIT_DROP``, whatever its queue.
 * ``sch_credit_valid`` with a ``sch_credit_queue`` of ``NUM_QUEUES`` or above is ignored and
   counted in ``CREDIT_DROP``.
 * A counter holds at most 63 credits. A credit that would exceed 63 is ignored and counted in
   ``CREDIT_DROP``.
 * A credit returned in cycle t can be used by a grant from cycle t + 1. A credit that arrives for a
   queue in the cycle its copy is granted is added, and the grant uses the credit it already held.
+  With ``sch_ready`` high, a copy's descriptor beat shows on ``sch_data`` two cycles after the
+  cycle of its grant.
 
 ``sch_link_up`` is low while the core is in reset and rises in the cycle after the core leaves
 reset. The scheduler must follow this rule on each rising edge of ``sch_link_up``: it discards
@@ -484,15 +490,17 @@ The slave handles one access at a time. The write address and write data may arr
 order or together, and each is accepted as soon as it is offered while the slave is idle. A read
 address offered to an idle slave is accepted one cycle later, and only if no write address or
 data has been accepted meanwhile, so when a write and a read are offered in the same cycle the
-write goes first. The response is OKAY (0b00) or SLVERR (0b10), and a read that
-fails returns zero data.
+write goes first. The slave is idle again in the cycle after each response handshake. A write
+first offered while a read address waits to be accepted goes after that read. A table write takes
+effect before its response, so a packet accepted after the response uses the new entry. The
+response is OKAY (0b00) or SLVERR (0b10), and a read that fails returns zero data.
 
 SLVERR is returned for:
 
 * an address outside the map
 * a write to ``ID``, ``CONFIG`` or a counter, and in revision 01 a write to ``STATUS`` (nothing
   is written)
-* a write with ``s_axi_wstrb`` other than 0xF (nothing is written)
+* a write with ``s_axi_wstrb`` other than 0xF (nothing is written, and a held low word stays)
 * a high-word write to the list or template that does not match the held low word (see below)
 * an access handed to the core that the core reset cancels (a cancelled write may or may not
   have been written)
@@ -524,7 +532,9 @@ Where requests meet
    * - AXI write to a sequence entry
      - The engine stops starting copies, lets every copy that has already read its sequence entry
        write back, then performs the AXI write, then resumes. Every copy started before the write
-       uses and advances the old value, every copy started after it reads the written value.
+       uses and advances the old value, every copy started after it reads the written value. A
+       copy that waits for queue room takes its number only when it is admitted, so the write
+       does not wait for the scheduler.
    * - AXI read of a sequence entry
      - Returns the table word at the cycle of the read. Copies in flight that have not yet
        written back are not included, so the order against them is free.
@@ -574,7 +584,7 @@ synchronizers are bypassed.
      - ``cls_ready``, ``sch_valid`` and ``sch_link_up`` are low. The AXI side sees the core reset
        within one ``axi_clk`` cycle, holds ``s_axi_awready``, ``s_axi_wready`` and
        ``s_axi_arready`` low until one ``axi_clk`` cycle after the core leaves reset, and answers
-       an access already handed to the core with SLVERR. A write whose address or data was
+       an access already handed to the core with SLVERR. An access whose address or data was
        accepted but not yet handed to the core waits and completes normally after the reset.
    * - ``axi_rst_n`` alone
      - AXI state machines and holding registers. ``DROP_SEEN`` keeps its value.
