@@ -68,6 +68,7 @@ module mre_axi (
   logic        aw_fire;
   logic        w_fire;
   logic        ar_fire;
+  logic        read_offered;
   logic        response_fire;
 
   // PORT OUTPUTS
@@ -84,7 +85,7 @@ module mre_axi (
 
   assign aw_fire       = s_axi_awvalid & s_axi_awready;
   assign w_fire        = s_axi_wvalid & s_axi_wready;
-  assign ar_fire       = s_axi_arvalid & s_axi_arready;
+  assign ar_fire       = read_offered & s_axi_arready;
   assign response_fire = (s_axi_bvalid & s_axi_bready) | (s_axi_rvalid & s_axi_rready);
 
   // CORE RESET AS SEEN HERE
@@ -97,9 +98,12 @@ module mre_axi (
 
   assign core_blocked = core_rst | core_rst_seen;
 
+  // READ OFFER
+  // A read counts as offered only while the write readies are high, or its own ready is, so that a
+  // write offered together with it is taken first, also while a reset holds the readies low.
+  assign read_offered = s_axi_arvalid & ((s_axi_awready & s_axi_wready) | s_axi_arready);
+
   // NEXT STATE
-  // A read is armed only in a cycle in which the write readies are high, so that a write offered
-  // together with it is taken first, also in the first cycles after either reset.
   always_comb begin
     state_next        = state;
     address_held_next = address_held;
@@ -112,7 +116,7 @@ module mre_axi (
           state_next = ISSUE;
         end else if (aw_fire || w_fire) begin
           state_next = WRITE_COLLECT;
-        end else if (s_axi_arvalid && s_axi_awready && s_axi_wready) begin
+        end else if (read_offered) begin
           state_next = READ_ARM;
         end
       end
