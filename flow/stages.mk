@@ -12,11 +12,12 @@ PNR_SETTINGS ?=
 PNR_SETTINGS_INPUTS ?=
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(PNR_HOOKS) $(PNR_SETTINGS) $(PNR_SETTINGS_INPUTS)
 
-# A variant may put the power recovery stage between detailed routing and fill.
-FINISH_INPUT ?= 10_detail_route
+# The read-order mend follows detailed routing, or the power recovery stage where a variant has one.
+MEND_INPUT ?= 10_detail_route
+FINISH_INPUT ?= 10_2_axi_mend
 
 pnr_environment = PNR_OUT=$(PNR_OUT) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_HOOKS=$(PNR_HOOKS) PNR_SETTINGS=$(PNR_SETTINGS) \
-	PNR_FINISH_INPUT=$(FINISH_INPUT)
+	PNR_MEND_INPUT=$(MEND_INPUT) PNR_FINISH_INPUT=$(FINISH_INPUT)
 
 define pnr_stage
 	@mkdir -p $(PNR_OUT)/logs
@@ -39,7 +40,7 @@ endef
 
 .PHONY: pnr-force floorplan power-grid scan-swap global-place scan-stitch spare-cells detail-place placed-image \
 	layout-place check-floorplan check-floorplan-selftest clock-tree repair-timing global-route detail-route \
-	power-recovery finish extract gds routed-image views layout-final signoff-inputs clock-report \
+	power-recovery axi-mend finish extract gds routed-image views layout-final signoff-inputs clock-report \
 	clock-report-selftest
 
 # RUN-TIME MACRO VIEWS
@@ -200,6 +201,15 @@ $(PNR_OUT)/10_1_power_recovery.odb: $(PNR_OUT)/hash/power_recovery.sha
 	$(call pnr_stage,power_recovery)
 
 power-recovery: $(PNR_OUT)/10_1_power_recovery.odb
+
+# AXI READ-ORDER MEND
+$(PNR_OUT)/hash/axi_mend.sha: flow/axi_mend.tcl $(FLOW_COMMON) $(PNR_OUT)/$(MEND_INPUT).odb $(PNR_SDC) pnr-force
+	$(input_sums)
+
+$(PNR_OUT)/10_2_axi_mend.odb: $(PNR_OUT)/hash/axi_mend.sha
+	$(call pnr_stage,axi_mend)
+
+axi-mend: $(PNR_OUT)/10_2_axi_mend.odb
 
 # FILL
 $(PNR_OUT)/hash/finish.sha: flow/finish.tcl $(FLOW_COMMON) $(PNR_OUT)/$(FINISH_INPUT).odb pnr-force
