@@ -66,33 +66,68 @@ $(RAM_LIB_DIR)/%.lib: $(KIT)/sky130_sram_macros/lib/%.lib
 	grep -q 'bus(addr0)' $@
 	! grep -q 'max_transition *: *0\.04' $@
 
+# LAID-OUT RTL
+# Every layout is of the AXI slave before its read-order mend, which the layout's mend stage makes
+# on the routed database. The mend's patch, reversed on a copy of the sources, gives that RTL.
+AXI_MEND_PATCH := eco/axi_mend.patch
+BASE_SRC := build/base
+BASE_DESIGN := $(BASE_SRC)/design.json
+BASE_RTL_FILES := $(addprefix $(BASE_SRC)/,$(RTL_FILES))
+
+$(BASE_SRC)/inputs.sha256: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(DESIGN) $(AXI_MEND_PATCH) $(sort $(wildcard rtl/*.sv)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "laid-out sources changed"; fi
+
+$(BASE_DESIGN): $(BASE_SRC)/inputs.sha256
+	rm -rf $(BASE_SRC)/rtl
+	cp -r rtl $(BASE_SRC)/
+	patch -d $(BASE_SRC) -p1 -R --fuzz=0 --no-backup-if-mismatch --quiet < $(AXI_MEND_PATCH)
+	python3 -c 'import json, sys; \
+	  design = json.load(open(sys.argv[1])); \
+	  design["files"] = [sys.argv[2] + name for name in design["files"]]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' $(DESIGN) $(BASE_SRC)/ $@
+
 # SYNTHESIS
-# The netlist follows a checksum of its inputs, so a new date alone never starts a run.
-SYNTH_INPUTS = $(DESIGN) $(RTL_FILES) $(foreach folder,$(RTL_INCLUDE),$(wildcard $(folder)/*)) \
+# The netlist follows a checksum of its inputs, so a new date alone never starts a run. The
+# layout's netlist is of the laid-out RTL, and the mended RTL's is the reference for sign-off.
+MEND_SYNTH_DIR := build/mend/synth
+MEND_NETLIST := $(MEND_SYNTH_DIR)/mre_top.v
+SYNTH_COMMON = $(foreach folder,$(RTL_INCLUDE),$(wildcard $(folder)/*)) \
                sdc/mre_top_func.sdc $(SYNTH_SCRIPT) tools/cell_report.tcl tools/tools.mk $(RAM_LIBS) \
                $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
-$(SYNTH_DIR)/inputs.sha256: FORCE $(RAM_LIBS)
+$(SYNTH_DIR)/inputs.sha256: FORCE $(RAM_LIBS) $(BASE_DESIGN)
 	@test -n "$(RTL_FILES)" || { echo "$(DESIGN) lists no RTL files"; exit 1; }
 	@mkdir -p $(@D)
-	@{ sha256sum $(SYNTH_INPUTS); $(SYNTH_VERSION); } > $@.new
+	@{ sha256sum $(BASE_DESIGN) $(BASE_RTL_FILES) $(SYNTH_COMMON); $(SYNTH_VERSION); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis inputs changed"; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	RTL_INCLUDE="$(RTL_INCLUDE)" $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) sdc/mre_top_func.sdc $(RAM_LIB_DIR) $(RTL_FILES) \
+	RTL_INCLUDE="$(RTL_INCLUDE)" $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) sdc/mre_top_func.sdc $(RAM_LIB_DIR) $(BASE_RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
+
+$(MEND_SYNTH_DIR)/inputs.sha256: FORCE $(RAM_LIBS)
+	@mkdir -p $(@D)
+	@{ sha256sum $(DESIGN) $(RTL_FILES) $(SYNTH_COMMON); $(SYNTH_VERSION); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "reference synthesis inputs changed"; fi
+
+$(MEND_NETLIST): $(MEND_SYNTH_DIR)/inputs.sha256
+	RTL_INCLUDE="$(RTL_INCLUDE)" $(SYNTH) $(SYNTH_SCRIPT) $(MEND_SYNTH_DIR) sdc/mre_top_func.sdc $(RAM_LIB_DIR) $(RTL_FILES) \
+	    > $(MEND_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(MEND_SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(MEND_SYNTH_DIR)/synth.log
 
 $(SYNTH_DIR)/cells.txt: $(SYNTH_NETLIST)
 	$(CELL_REPORT) $< $@ $(RAM_LIB_DIR) > $(SYNTH_DIR)/cells.log 2>&1 || { tail -30 $(SYNTH_DIR)/cells.log; exit 1; }
 
-synth: $(SYNTH_DIR)/cells.txt
+synth: $(SYNTH_DIR)/cells.txt $(MEND_NETLIST)
 	cat $<
 
 # EQUIVALENCE
-# The flow's last netlist, with its scan chains stitched, against the RTL.
+# The flow's last netlist, with its scan chains stitched, against the laid-out RTL.
 equivalence: $(FLOW_LAST_STAGE) $(SYNTH_NETLIST)
-	$(EQUIVALENCE_RUN) $(FLOW_NETLIST) build/eq $(DESIGN) $(SYNTH_DIR)/stages $(RAM_LIB_DIR)
+	$(EQUIVALENCE_RUN) $(FLOW_NETLIST) build/eq $(BASE_DESIGN) $(SYNTH_DIR)/stages $(RAM_LIB_DIR)
 
 # SIGN-OFF
 bench:

@@ -12,6 +12,10 @@ FAST_AXI_PERIOD := 19.53125
 FAST_SYNTH_DIR := $(FAST_OUT)/synth
 FAST_NETLIST := $(FAST_SYNTH_DIR)/mre_top.v
 FAST_RTL_FILES := $(addprefix $(FAST_SRC)/,$(RTL_FILES))
+FAST_BASE := $(FAST_OUT)/base
+FAST_BASE_RTL_FILES := $(addprefix $(FAST_BASE)/,$(RTL_FILES))
+FAST_MEND_SYNTH_DIR := $(FAST_OUT)/mend/synth
+FAST_MEND_NETLIST := $(FAST_MEND_SYNTH_DIR)/mre_top.v
 FAST_POWER_PATCH := fast/power.patch
 FAST_PNR := $(FAST_OUT)/pnr
 FAST_OUTLINE := $(FAST_OUT)/outline.def
@@ -25,7 +29,7 @@ ifndef FAST_LAYOUT_RUN
 # Both patches must apply exactly.
 $(FAST_SRC)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(DESIGN) eco/fix.patch $(FAST_POWER_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/unit/*)) > $@.new
+	@sha256sum $(DESIGN) eco/fix.patch $(FAST_POWER_PATCH) $(AXI_MEND_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/unit/*)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "grade sources changed"; fi
 
 $(FAST_DESIGN): $(FAST_SRC)/inputs.sha256
@@ -33,6 +37,10 @@ $(FAST_DESIGN): $(FAST_SRC)/inputs.sha256
 	cp -r rtl tb $(FAST_SRC)/
 	patch -d $(FAST_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < eco/fix.patch
 	patch -d $(FAST_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $(FAST_POWER_PATCH)
+	rm -rf $(FAST_BASE)/rtl
+	mkdir -p $(FAST_BASE)
+	cp -r $(FAST_SRC)/rtl $(FAST_BASE)/
+	patch -d $(FAST_BASE) -p1 -R --fuzz=0 --no-backup-if-mismatch --quiet < $(AXI_MEND_PATCH)
 	python3 -c 'import json, sys; \
 	  design = json.load(open(sys.argv[1])); prefix = sys.argv[2]; \
 	  design["files"] = [prefix + name for name in design["files"]]; \
@@ -48,18 +56,31 @@ fast-sources: $(FAST_DESIGN)
 
 # SYNTHESIS
 # The project's script at the grade's clock, on the updated technology LEF and without the
-# banned masters. The netlist has no scan, so it is also the reference for equivalence.
+# banned masters. The layout's netlist is of the laid-out RTL, and the mended RTL's, which has no
+# scan either, is the reference for equivalence.
 $(FAST_SYNTH_DIR)/inputs.sha256: FORCE $(FAST_DESIGN) $(RAM_LIBS) $(KIT_VIEW_FILES)
 	@mkdir -p $(@D)
-	@{ sha256sum $(FAST_DESIGN) $(FAST_RTL_FILES) $(FAST_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(RAM_LIBS) \
+	@{ sha256sum $(FAST_DESIGN) $(FAST_BASE_RTL_FILES) $(FAST_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(RAM_LIBS) \
 	  $(KIT_VIEWS)/dont_use.txt $(KIT_VIEWS)/sky130_fd_sc_hd.tlef; $(SYNTH_VERSION); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "grade synthesis inputs changed"; fi
 
 $(FAST_NETLIST): $(FAST_SYNTH_DIR)/inputs.sha256
 	SYNTH_BANNED_LIST=$(KIT_VIEWS)/dont_use.txt SYNTH_TECH_LEF=$(KIT_VIEWS)/sky130_fd_sc_hd.tlef \
-	  $(SYNTH) $(SYNTH_SCRIPT) $(FAST_SYNTH_DIR) $(FAST_SDC) $(RAM_LIB_DIR) $(FAST_RTL_FILES) \
+	  $(SYNTH) $(SYNTH_SCRIPT) $(FAST_SYNTH_DIR) $(FAST_SDC) $(RAM_LIB_DIR) $(FAST_BASE_RTL_FILES) \
 	    > $(FAST_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(FAST_SYNTH_DIR)/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(FAST_SYNTH_DIR)/synth.log
+
+$(FAST_MEND_SYNTH_DIR)/inputs.sha256: FORCE $(FAST_DESIGN) $(RAM_LIBS) $(KIT_VIEW_FILES)
+	@mkdir -p $(@D)
+	@{ sha256sum $(FAST_DESIGN) $(FAST_RTL_FILES) $(FAST_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(RAM_LIBS) \
+	  $(KIT_VIEWS)/dont_use.txt $(KIT_VIEWS)/sky130_fd_sc_hd.tlef; $(SYNTH_VERSION); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "grade reference synthesis inputs changed"; fi
+
+$(FAST_MEND_NETLIST): $(FAST_MEND_SYNTH_DIR)/inputs.sha256
+	SYNTH_BANNED_LIST=$(KIT_VIEWS)/dont_use.txt SYNTH_TECH_LEF=$(KIT_VIEWS)/sky130_fd_sc_hd.tlef \
+	  $(SYNTH) $(SYNTH_SCRIPT) $(FAST_MEND_SYNTH_DIR) $(FAST_SDC) $(RAM_LIB_DIR) $(FAST_RTL_FILES) \
+	    > $(FAST_MEND_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(FAST_MEND_SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(FAST_MEND_SYNTH_DIR)/synth.log
 
 $(FAST_SYNTH_DIR)/cells.txt: $(FAST_NETLIST)
 	$(CELL_REPORT) $< $@ $(RAM_LIB_DIR) > $(FAST_SYNTH_DIR)/cells.log 2>&1 || { tail -30 $(FAST_SYNTH_DIR)/cells.log; exit 1; }
@@ -80,7 +101,7 @@ $(FAST_OUTLINE): $(ECO_OUT)/eco_final.odb
 FAST_SETTINGS := fast/settings.tcl
 FAST_LAYOUT = PNR_SETTINGS=$(FAST_SETTINGS) PNR_CHECK_SIGNOFF=signoff/mre_top_fast.toml SPARE_UNITS="u_table_port u_axi" $(MAKE) --no-print-directory PNR_OUT=$(FAST_PNR) PNR_NETLIST=$(FAST_NETLIST) \
 	PNR_SDC=$(FAST_SDC) PNR_SETTINGS=$(FAST_SETTINGS) PNR_TECH_LEF=$(KIT_VIEWS)/sky130_fd_sc_hd.tlef \
-	PNR_SETTINGS_INPUTS="$(FAST_OUTLINE) $(KIT_VIEW_FILES) fast/fast.mk" FINISH_INPUT=10_1_power_recovery CLOCK_TREE_FANOUTS="10 8 6" FAST_LAYOUT_RUN=1
+	PNR_SETTINGS_INPUTS="$(FAST_OUTLINE) $(KIT_VIEW_FILES) fast/fast.mk" MEND_INPUT=10_1_power_recovery CLOCK_TREE_FANOUTS="10 8 6" FAST_LAYOUT_RUN=1
 
 fast-%: $(FAST_NETLIST) $(FAST_OUTLINE) $(KIT_VIEW_FILES)
 	$(FAST_LAYOUT) $*
@@ -117,6 +138,6 @@ fast-eco-report-selftest: $(PNR_OUT)/11_final.odb
 fast-bench: fast-sources $(KIT_VIEW_FILES)
 	$(SIGNOFF_FAST) --only lock,design,bench --out build/signoff-fast-bench
 
-FAST_SIGNOFF_TARGETS := fast-synth fast-flow fast-eco-report fast-eco-report-selftest
+FAST_SIGNOFF_TARGETS := fast-synth $(FAST_MEND_NETLIST) fast-flow fast-eco-report fast-eco-report-selftest
 
 endif

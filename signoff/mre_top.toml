@@ -3,7 +3,7 @@ design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
 [files]
-synth = "build/synth/mre_top.v"
+synth = "build/mend/synth/mre_top.v"
 def = "build/pnr/11_final.def"
 gds = "build/pnr/mre_top.gds"
 

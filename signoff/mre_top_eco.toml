@@ -2,9 +2,9 @@ include = "signoff/mre_top_eco.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axi_clk"]]
 
-# The ECO changes no logic, so the frozen synthesized netlist stays the reference.
+# The ECO changes no logic, so the frozen design's reference, the mended RTL synthesized, stays.
 [files]
-synth = "build/synth/mre_top.v"
+synth = "build/mend/synth/mre_top.v"
 def = "build/eco/pnr/eco_final.def"
 gds = "build/eco/pnr/mre_top.gds"
 

@@ -5,7 +5,7 @@ related_clocks = [["clk", "axi_clk"]]
 # The grade's RTL, revision 02 with the power patch that gates each SRAM port clock, synthesised
 # without scan at the grade's clock
 [files]
-synth = "build/fast/synth/mre_top.v"
+synth = "build/fast/mend/synth/mre_top.v"
 def = "build/fast/pnr/11_final.def"
 gds = "build/fast/pnr/mre_top.gds"
 

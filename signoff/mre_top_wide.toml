@@ -5,7 +5,7 @@ related_clocks = [["clk", "axi_clk"]]
 # The derivative's RTL, revision 02 with the grade's power patch that gates each SRAM port clock,
 # synthesised without scan at the mission's clock
 [files]
-synth = "build/wide/synth/mre_top.v"
+synth = "build/wide/mend/synth/mre_top.v"
 def = "build/wide/pnr/11_final.def"
 gds = "build/wide/pnr/mre_top.gds"
 

@@ -11,6 +11,10 @@ WIDE_SDC := sdc/mre_top_func.sdc
 WIDE_SYNTH_DIR := $(WIDE_OUT)/synth
 WIDE_NETLIST := $(WIDE_SYNTH_DIR)/mre_top.v
 WIDE_RTL_FILES := $(addprefix $(WIDE_SRC)/,$(RTL_FILES))
+WIDE_BASE := $(WIDE_OUT)/base
+WIDE_BASE_RTL_FILES := $(addprefix $(WIDE_BASE)/,$(RTL_FILES))
+WIDE_MEND_SYNTH_DIR := $(WIDE_OUT)/mend/synth
+WIDE_MEND_NETLIST := $(WIDE_MEND_SYNTH_DIR)/mre_top.v
 WIDE_PNR := $(WIDE_OUT)/pnr
 WIDE_PIN_ORDER := $(WIDE_OUT)/pin_order.def
 SIGNOFF_WIDE_FLAGS ?= $(SIGNOFF_FLAGS)
@@ -26,7 +30,7 @@ ifndef WIDE_LAYOUT_RUN
 # Both patches must apply exactly. The clocks and the SDC are design.json's own.
 $(WIDE_SRC)/inputs.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(DESIGN) eco/fix.patch $(FAST_POWER_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/unit/*)) > $@.new
+	@sha256sum $(DESIGN) eco/fix.patch $(FAST_POWER_PATCH) $(AXI_MEND_PATCH) $(sort $(wildcard rtl/*.sv tb/*.sv tb/unit/*)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "derivative sources changed"; fi
 
 $(WIDE_DESIGN): $(WIDE_SRC)/inputs.sha256
@@ -34,6 +38,10 @@ $(WIDE_DESIGN): $(WIDE_SRC)/inputs.sha256
 	cp -r rtl tb $(WIDE_SRC)/
 	patch -d $(WIDE_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < eco/fix.patch
 	patch -d $(WIDE_SRC) -p1 --fuzz=0 --no-backup-if-mismatch --quiet < $(FAST_POWER_PATCH)
+	rm -rf $(WIDE_BASE)/rtl
+	mkdir -p $(WIDE_BASE)
+	cp -r $(WIDE_SRC)/rtl $(WIDE_BASE)/
+	patch -d $(WIDE_BASE) -p1 -R --fuzz=0 --no-backup-if-mismatch --quiet < $(AXI_MEND_PATCH)
 	python3 -c 'import json, sys; \
 	  design = json.load(open(sys.argv[1])); prefix = sys.argv[2]; \
 	  design["files"] = [prefix + name for name in design["files"]]; \
@@ -47,18 +55,31 @@ wide-sources: $(WIDE_DESIGN)
 
 # SYNTHESIS
 # The project's script at the mission's clock, on the updated technology LEF and without the
-# banned masters. The netlist has no scan, so it is also the reference for equivalence.
+# banned masters. The layout's netlist is of the laid-out RTL, and the mended RTL's, which has no
+# scan either, is the reference for equivalence.
 $(WIDE_SYNTH_DIR)/inputs.sha256: FORCE $(WIDE_DESIGN) $(RAM_LIBS) $(KIT_VIEW_FILES)
 	@mkdir -p $(@D)
-	@{ sha256sum $(WIDE_DESIGN) $(WIDE_RTL_FILES) $(WIDE_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(RAM_LIBS) \
+	@{ sha256sum $(WIDE_DESIGN) $(WIDE_BASE_RTL_FILES) $(WIDE_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(RAM_LIBS) \
 	  $(KIT_VIEWS)/dont_use.txt $(KIT_VIEWS)/sky130_fd_sc_hd.tlef; $(SYNTH_VERSION); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "derivative synthesis inputs changed"; fi
 
 $(WIDE_NETLIST): $(WIDE_SYNTH_DIR)/inputs.sha256
 	SYNTH_BANNED_LIST=$(KIT_VIEWS)/dont_use.txt SYNTH_TECH_LEF=$(KIT_VIEWS)/sky130_fd_sc_hd.tlef \
-	  $(SYNTH) $(SYNTH_SCRIPT) $(WIDE_SYNTH_DIR) $(WIDE_SDC) $(RAM_LIB_DIR) $(WIDE_RTL_FILES) \
+	  $(SYNTH) $(SYNTH_SCRIPT) $(WIDE_SYNTH_DIR) $(WIDE_SDC) $(RAM_LIB_DIR) $(WIDE_BASE_RTL_FILES) \
 	    > $(WIDE_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(WIDE_SYNTH_DIR)/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(WIDE_SYNTH_DIR)/synth.log
+
+$(WIDE_MEND_SYNTH_DIR)/inputs.sha256: FORCE $(WIDE_DESIGN) $(RAM_LIBS) $(KIT_VIEW_FILES)
+	@mkdir -p $(@D)
+	@{ sha256sum $(WIDE_DESIGN) $(WIDE_RTL_FILES) $(WIDE_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(RAM_LIBS) \
+	  $(KIT_VIEWS)/dont_use.txt $(KIT_VIEWS)/sky130_fd_sc_hd.tlef; $(SYNTH_VERSION); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "derivative reference synthesis inputs changed"; fi
+
+$(WIDE_MEND_NETLIST): $(WIDE_MEND_SYNTH_DIR)/inputs.sha256
+	SYNTH_BANNED_LIST=$(KIT_VIEWS)/dont_use.txt SYNTH_TECH_LEF=$(KIT_VIEWS)/sky130_fd_sc_hd.tlef \
+	  $(SYNTH) $(SYNTH_SCRIPT) $(WIDE_MEND_SYNTH_DIR) $(WIDE_SDC) $(RAM_LIB_DIR) $(WIDE_RTL_FILES) \
+	    > $(WIDE_MEND_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(WIDE_MEND_SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(WIDE_MEND_SYNTH_DIR)/synth.log
 
 $(WIDE_SYNTH_DIR)/cells.txt: $(WIDE_NETLIST)
 	$(CELL_REPORT) $< $@ $(RAM_LIB_DIR) > $(WIDE_SYNTH_DIR)/cells.log 2>&1 || { tail -30 $(WIDE_SYNTH_DIR)/cells.log; exit 1; }
@@ -153,6 +174,6 @@ wide-bench: wide-sources $(KIT_VIEW_FILES)
 WIDE_POWER = POWER_OUT=$(WIDE_OUT)/power POWER_TEST_SRC=$(WIDE_SRC) POWER_TEST_DEPS=$(WIDE_DESIGN) \
 	POWER_PERIOD=12.20703125 POWER_LIMITS=signoff/mre_top_wide.limits.toml
 
-WIDE_SIGNOFF_TARGETS := wide-synth wide-flow wide-check-floorplan-selftest wide-eco-report wide-eco-report-selftest
+WIDE_SIGNOFF_TARGETS := wide-synth $(WIDE_MEND_NETLIST) wide-flow wide-check-floorplan-selftest wide-eco-report wide-eco-report-selftest
 
 endif
