@@ -1086,7 +1086,8 @@ Sources and netlist
 in ``build/fast`` and writes the grade's ``design.json`` there, with ``clk`` at 9.765625 ns and
 ``axi_clk`` at 19.53125 ns, so the locked bench runs unchanged at the grade's clock. The project's
 synthesis script takes the grade's constraints, the updated technology LEF and the kit update's
-seven banned masters. That netlist, without scan, is also the reference of the grade's
+seven banned masters. The layout's netlist is synthesised from the sources before the AXI read
+order mend, and the mended sources' netlist, without scan, is the reference of the grade's
 equivalence check.
 
 The plan allowed a second patch with RTL changes for speed, applied after the revision 02 patch.
@@ -1451,8 +1452,9 @@ setup and 50 ps for hold, classifier input 5.5 ns, scheduler output 6.1 ns, cred
 AXI4-Lite 10 ns in and out, and the project's own functional budgets for ``cls_ready`` (6.1 ns)
 and the scan ports (5.0 ns in, 6.1 ns out); 10 ns on every port in shift mode. The functional
 SDC is the mission's, ``sdc/mre_top_func.sdc``. The derivative is synthesised at 12.207 ns on the
-updated kit's technology LEF without its seven banned masters; that netlist has no scan and is
-the reference for equivalence. Layout takes the updated kit's LEF, wire RC, extraction rules at
+updated kit's technology LEF without its seven banned masters. The layout's netlist is of the
+sources before the AXI read order mend, and the mended sources' netlist, without scan, is the
+reference for equivalence. Layout takes the updated kit's LEF, wire RC, extraction rules at
 all three corners and banned masters, as the grade does.
 
 Outline
@@ -1693,12 +1695,79 @@ Sign-off
 ~~~~~~~~
 
 ``signoff/mre_top_wide.toml`` includes the locked limits and has no [frozen] table: die, pins,
-macros and every layer are new. Equivalence compares the derivative's netlist with its RTL
-resynthesised without scan, scan listed as inserted at layout; ``rtl`` reads the patched RTL.
+macros and every layer are new. Equivalence compares the derivative's netlist with its mended RTL
+synthesised without scan, scan listed as inserted at layout; ``rtl`` reads the patched RTL.
 Every check runs in ``func`` and ``shift`` at ss, tt and ff, power at ss with 4.8 mW per SRAM,
 IR, DRC, LVS, antennas, throughput (3.0 cycles per copy, 27.3 M copies/s), first copy within 14
 cycles, macro area, and the die-area and aspect goals. Power is reported at ss on the workload
 with release 1.4's breakdown, and has no bar of its own.
+
+AXI read order mend (release 1.6)
+---------------------------------
+
+The interface specification puts a write ahead of a read that is offered in the same cycle. The
+slave armed a read on ``s_axi_arvalid`` alone, also in a cycle whose write readies were low,
+which is every cycle that a core reset blocks and the first cycle after the AXI reset. A write
+offered together with the read in such a cycle then waited for the whole read. The locked bench
+shows it in the ``core_reset`` and ``axi_reset`` runs (``reset_write_read``).
+
+The slave now forms a read offer, ``s_axi_arvalid`` while both write readies are high or while
+``s_axi_arready`` is, and uses it in the read handshake and in the idle state's arming. In every
+state that the slave can reach, this arms a read only while the write readies are high, because
+``s_axi_arready`` is high only in the state that waits for the read address, where the write
+readies are low. Written this way, the mended slave is the released one with its read valid
+replaced by the offer, so the mend can be made on a routed database and proved there.
+
+Layouts
+~~~~~~~
+
+We make the mend on each layout's routed database rather than lay the layouts out again. Laid out
+anew from the mended RTL, the frozen design's tree came out at 3.608 ns of insertion at ss
+against the 3.5 ns limit (run 50), and every recorded figure of the five layouts would have
+moved, while the mend itself is two cells.
+
+- Each flow synthesises a copy of its sources with ``eco/axi_mend.patch`` reversed, which is
+  release 1.5's RTL, so the layout up to the mend is the released one. Before the mend stage the
+  frozen design's flow gives release 1.2's final DEF (sha256 0379ba9e...).
+- The mend stage follows detailed routing, or power recovery on the grade. It adds an ``a21o_1``
+  for (awready and wready) or arready and an ``and2_2`` with the read valid, moves every load of
+  the read valid to the ``and2_2``, legalises the two cells beside those loads with every other
+  cell locked and routes the six nets again. It fails if another cell moves, if an antenna, slew
+  or capacitance limit breaks or slack turns negative, and on a layout that already carries the
+  mend.
+- The kit-update ECO and the metal-only fix are built on the mended frozen design as before, so
+  they carry the mend with their own changes. The fix's base layers are those of the mended ECO.
+- The mended sources are synthesised a second time as the sign-off reference for equivalence of
+  the frozen design, the ECO, the grade and the derivative. The fix's reference, the patched RTL,
+  already carries the mend.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Loads moved
+     - Cells at (um)
+     - Worst slack through the cells, setup at ss / hold at ff
+     - Layout's worst slack in the flow, setup at ss / hold at ff
+   * - ``mre_top`` (and so ``mre_top_eco`` and ``mre_top_fix``)
+     - 2
+     - (712.54, 38.08), (714.84, 40.80)
+     - +4.226 / +0.325 ns
+     - +1.560 / +0.154 ns before and after
+   * - ``mre_top_fast``
+     - 1
+     - (702.42, 27.20), (699.66, 27.20)
+     - +1.457 / +0.303 ns
+     - +0.633 / +0.161 ns before and after
+   * - ``mre_top_wide``
+     - 1
+     - (1468.78, 27.20), (1464.18, 21.76)
+     - +4.499 / +0.304 ns
+     - +1.497 / +0.161 ns before and after
+
+The figures are from the stage's reports in the checkout's build at commit 8077964 (run 51 in
+the runs table). On the frozen design the read valid still drives the input's hold chain, which
+now follows the ``and2_2``.
 
 Verification plan
 -----------------
@@ -1800,3 +1869,7 @@ synchronized reset is still unknown. The assertions are now disabled while ``rst
 are not synthesized, and the netlist synthesized from the changed RTL is byte-identical to the
 frozen one (sha256 6993912a...). The four-state and random-start RTL runs are part of the reset
 checks of ``make signoff``.
+
+A second change came with release 1.6, for a failing test of the locked bench: the AXI slave's
+read order (section AXI read order mend). The layouts keep the netlist of the RTL before it and
+take the mend in a stage of their own.
