@@ -40,7 +40,7 @@ endef
 
 .PHONY: pnr-force floorplan power-grid scan-swap global-place scan-stitch spare-cells detail-place placed-image \
 	layout-place check-floorplan check-floorplan-selftest clock-tree repair-timing global-route detail-route \
-	power-recovery axi-mend finish extract gds routed-image views layout-final signoff-inputs clock-report \
+	power-recovery axi-mend finish extract gds routed-image mend-picture views layout-final signoff-inputs clock-report \
 	clock-report-selftest
 
 # RUN-TIME MACRO VIEWS
@@ -257,6 +257,14 @@ $(PNR_OUT)/routed.png: flow/routed_image.tcl flow/settings.tcl $(PNR_OUT)/11_fin
 	@test -s $@
 
 routed-image: $(PNR_OUT)/routed.png
+
+# The read-order mend's two cells and the nets it routed again
+$(PNR_OUT)/axi_mend.png: flow/mend_image.tcl flow/settings.tcl $(PNR_OUT)/11_final.odb
+	@PNR_OUT=$(PNR_OUT) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -exit flow/mend_image.tcl \
+	  > $(PNR_OUT)/logs/mend_image.log 2>&1 || { tail -20 $(PNR_OUT)/logs/mend_image.log; exit 1; }
+	@test -s $@
+
+mend-picture: $(PNR_OUT)/axi_mend.png
 
 # HAND-OFF VIEWS
 # Each corner's timing view comes from a session of its own, from the SDC without the driving
