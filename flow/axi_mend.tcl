@@ -49,15 +49,20 @@ proc driver_of {net} {
     return NULL
 }
 
+# Antenna diodes stay on their nets and count as no load.
 proc loads_of {net} {
-    lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+    lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] && ![string match *diode* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+    }
 }
 
 proc is_buffer {inst} {
-    regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]
+    regexp {^sky130_fd_sc_hd__((clk)?buf_[0-9]+|bufbuf_[0-9]+|dlygate[0-9a-z]+_[0-9]+|dlymetal[0-9a-z]+_[0-9]+)$} \
+        [[$inst getMaster] getName]
 }
 
-# The read valid as the logic sees it: past the port's input buffer, if it has one alone.
+# The read valid as the logic sees it: past the cell that buffers the port, which every port
+# needs ahead of its logic, when that cell is its only load.
 set port_net [[$block findBTerm s_axi_arvalid] getNet]
 set valid_net $port_net
 set port_loads [loads_of $port_net]
