@@ -1731,7 +1731,7 @@ moved, while the mend itself is two cells.
   frozen design's flow gives release 1.2's final DEF (sha256 0379ba9e...).
 - The mend stage follows detailed routing, or power recovery on the grade. It adds an ``a21o_1``
   for (awready and wready) or arready and an ``and2_2`` with the read valid, moves every load of
-  the read valid to the ``and2_2``, legalises the two cells beside those loads with every other
+  the read valid, past the cell that buffers its port, to the ``and2_2``, legalises the two cells beside those loads with every other
   cell locked and routes the six nets again. It fails if another cell moves, if an antenna, slew
   or capacitance limit breaks or slack turns negative, and on a layout that already carries the
   mend.
@@ -1750,24 +1750,27 @@ moved, while the mend itself is two cells.
      - Worst slack through the cells, setup at ss / hold at ff
      - Layout's worst slack in the flow, setup at ss / hold at ff
    * - ``mre_top`` (and so ``mre_top_eco`` and ``mre_top_fix``)
-     - 2
-     - (712.54, 38.08), (714.84, 40.80)
-     - +4.226 / +0.325 ns
+     - 1
+     - (710.24, 38.08), (701.96, 29.92)
+     - +4.236 / +0.322 ns
      - +1.560 / +0.154 ns before and after
    * - ``mre_top_fast``
      - 1
-     - (702.42, 27.20), (699.66, 27.20)
-     - +1.457 / +0.303 ns
+     - (699.20, 27.20), (701.96, 27.20)
+     - +1.451 / +0.305 ns
      - +0.633 / +0.161 ns before and after
    * - ``mre_top_wide``
      - 1
-     - (1468.78, 27.20), (1464.18, 21.76)
-     - +4.499 / +0.304 ns
+     - (1464.18, 21.76), (1471.08, 19.04)
+     - +4.500 / +0.303 ns
      - +1.497 / +0.161 ns before and after
 
-The figures are from the stage's reports in the checkout's build at commit 8077964 (run 51 in
-the runs table). On the frozen design the read valid still drives the input's hold chain, which
-now follows the ``and2_2``.
+The cells are at their ``a21o_1`` and ``and2_2`` places, and the figures are from the stage's
+reports in the checkout's build at commit b9022a7 (run 54 in the runs table). Every port needs a
+buffer ahead of its logic, so the offer goes behind the cell that buffers ``s_axi_arvalid``,
+which on the frozen design is the first delay cell of the input's hold chain, and an antenna
+diode on the port stays there. The readies are taken ahead of the delay cells that drive their
+ports.
 
 Verification plan
 -----------------
