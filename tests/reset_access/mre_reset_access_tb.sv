@@ -651,7 +651,9 @@ module mre_reset_access_tb;
     checks++;
     if (taken_edge < 0 || taken_edge != ready_first_edge)
       fail($sformatf("%s: AXI transfer at axi edge %0d, not the first with ready high (%0d)", label, taken_edge, ready_first_edge));
-    if (axi_side && taken_edge != axi_release_edge + 2)
+    // The readies rise at the first edge after the release, so a write is taken at the second.
+    // A read is armed only once they are high and taken one edge later, at the third.
+    if (axi_side && taken_edge != axi_release_edge + (write ? 2 : 3))
       fail($sformatf("%s: AXI transfer at axi edge %0d, the reset released at edge %0d", label, taken_edge, axi_release_edge));
     expect_equal({label, ", response"}, response, 2'b00);
     if (write) begin
