@@ -99,6 +99,13 @@ path through them is an estimate. The ECO design holds none of the banned master
 ``dlygate4sd1_1`` and ``dlymetal6s2s_1``. The ECO keeps the outline, the pins and their order,
 and the SRAM placement of the frozen design, so one floorplan slot serves both.
 
+Every layout of release 1.6, the speed grade's and the derivative's below included, carries the
+AXI read order mend: a write offered together with a read is taken first also while a reset holds
+the readies low. Each layout holds two cells more than release 1.5's, beside the AXI pins, with
+the wires around them routed again (and the fix's own nets, made anew on the mended ECO), so its
+views replace release 1.5's. ``ID`` stays 0x4D524501 for revision
+01 and 0x4D524502 for revision 02, so software cannot tell a mended part from the register.
+
 Both layouts carry 109 groups of spare cells for a later metal-only fix: 1,744 spares and 327
 tie cells, named ``spare_g<group>_u<cell>`` and ``spare_g<group>_tie<row>``, with their inputs
 tied low through the tie cells and their outputs open. They have no function, so they appear in

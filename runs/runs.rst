@@ -535,6 +535,66 @@ design area with macros after routing.
      - 0
      - 678,043 cells
      - release 1.5
+   * - 50
+     - f7bff58
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone, with the frozen design laid out
+       anew from the one-line read order mend: the project's clock report failed it at ss, ``clk``
+       insertion 3.608 ns against 3.5 ns, three minutes in
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release 1.6
+   * - 51
+     - 8077964
+     - checkout: the five layouts built from release 1.5's RTL with the read order mend stage,
+       the frozen design's DEF before the stage equal to release 1.2's (0379ba9e); clock reports,
+       ECO, fix and floorplan reports pass; each final netlist proved equal to its mended RTL by
+       the equivalence script, the unmended placed netlist not
+     - +1.560 (flow, ``mre_top``)
+     - 
+     - +0.154 (flow)
+     - 
+     - 
+     - 
+     - release 1.6
+   * - 52
+     - 8077964
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone: ``mre_top`` SIGNOFF FAIL on the
+       port buffer rule (29 passed), the mend's ``and2_2`` on the ``s_axi_arvalid`` port net
+     - +1.519
+     - 0
+     - +0.147
+     - 
+     - 0
+     - 660,994 cells
+     - release 1.6
+   * - 53
+     - b9022a7
+     - ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone beside the checkout, 205 min:
+       SIGNOFF PASS for the five configurations, ``lock`` and ``record`` passing in each; final
+       DEFs eb430e55, 7d31ccfe, 91a7651b, 9f560d38 and 1d6412dc
+     - +0.709 (``mre_top_fast``)
+     - 0
+     - +0.147 (``mre_top``)
+     - 
+     - 0
+     - 660,994 to 678,058 cells
+     - release 1.6
+   * - 54
+     - b9022a7
+     - checkout beside run 53: the five layouts again, and ``signoff run --only`` electrical,
+       structure, equivalence, frozen, crossings and antennas passing on the ECO, the fix (once its
+       reference was synthesised from the current RTL), the grade and the derivative
+     - +1.560 (flow, ``mre_top``)
+     - 
+     - +0.154 (flow)
+     - 
+     - 
+     - 
+     - release 1.6
 
 The records are in this folder: ``queue_count.rst``, ``placement.rst``, ``clock_tree.rst``,
 ``first_signoff.rst``, ``signoff.rst`` (run 10), ``signoff_4x3.rst`` (runs 12 to 14), ``eco.rst``
@@ -542,7 +602,8 @@ The records are in this folder: ``queue_count.rst``, ``placement.rst``, ``clock_
 (run 20), ``fix.rst`` (runs 21 and 22), ``release_1_2.rst`` (run 23), ``fast.rst`` (the speed
 grade, runs 24 to 28), ``release_1_3.rst`` (run 29), ``power.rst`` (the grade's power recovery,
 runs 30 to 36), ``release_1_4.rst`` (runs 37 to 39), ``wide.rst`` (the 2:1 derivative, runs 40
-to 45) and ``release_1_5.rst`` (runs 46 to 49). ``signoff.csv`` holds the figures that run 19 wrote with ``signoff run --record``
+to 45), ``release_1_5.rst`` (runs 46 to 49) and ``release_1_6.rst`` (the AXI read order mend, runs 50
+to 54). ``signoff.csv`` holds the figures that run 19 wrote with ``signoff run --record``
 (the ECO's renewed after the enable fix), which the sign-off's ``record`` check compared in
 run 20. Release 1.0's figures, written by runs 14 and 17 and compared in run 18, stay in that
 file's history at commit 1878a50. ``placed.png`` is from run 14, and detailed placement is
@@ -554,4 +615,5 @@ for release 1.3 stay in that file's history at commit 3d962ed). ``fast_placed.pn
 layouts of run 26 (release 1.3), and ``fast_power_routed.png`` its routed layout of run 36
 (release 1.4). The derivative's figures in ``signoff.csv`` were written by run 45;
 ``wide_placed_first.png`` is its placement in run 40, and ``wide_placed.png`` and
-``wide_routed.png`` its placed and routed layouts of run 43 (release 1.5).
+``wide_routed.png`` its placed and routed layouts of run 43 (release 1.5). ``axi_mend.png`` is the frozen design's read order
+mend, its two cells and the nets routed to them, from run 54.
